@@ -42,11 +42,12 @@ top-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/smx_tile_$(corner).lib
 
 # SYNTHESIS
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TILE_VIEWS)/smx_tile_ss.lib $(TILE_VIEWS)/smx_tile.lef $(PROJECT_ROOT)/tools/synth_top.tcl
-	mkdir -p $(dir $@)
+	rm -rf $(dir $@)stages $(dir $@)hints && mkdir -p $(dir $@)
 	cd $(PROJECT_ROOT) && $(SYNTH_EXE) $(PROJECT_ROOT)/tools/synth_top.tcl \
 	  threads $(THREADS) libs "$(TOP_LIBS_SS)" tech_lef $(TOP_TECH_LEF) cell_lefs "$(TOP_CELL_LEFS)" \
 	  tile_lib $(TILE_VIEWS)/smx_tile_ss.lib tile_lef $(TILE_VIEWS)/smx_tile.lef \
-	  rtl "$(TOP_RTL)" sdc $(TOP_SDC) netlist $@ > $(dir $@)/synth.log 2>&1
+	  rtl "$(TOP_RTL)" sdc $(TOP_SDC) netlist $@ \
+	  stages $(dir $@)stages hints $(dir $@)hints > $(dir $@)/synth.log 2>&1
 	grep -E "FLOW-040|^cells" $(dir $@)/synth.log
 
 top-synth: $(TOP_NETLIST)
@@ -82,11 +83,11 @@ TOP_PLACE_SCRIPTS = $(addprefix $(TOP_FLOW_DIR)/,spine.tcl floorplan.tcl pins.tc
 $(TOP_STAMPS)/place.sum: FORCE
 	$(call top_stamp,place,$(TOP_PLACE_SCRIPTS))
 $(TOP_STAMPS)/cts.sum: FORCE
-	$(call top_stamp,cts,$(addprefix $(TOP_FLOW_DIR)/,pre_cts.tcl post_cts.tcl))
+	$(call top_stamp,cts,$(addprefix $(TOP_FLOW_DIR)/,pre_cts.tcl post_cts.tcl) $(PROJECT_ROOT)/tools/flow_top.mk)
 $(TOP_STAMPS)/grt.sum: FORCE
-	$(call top_stamp,grt,$(addprefix $(TOP_FLOW_DIR)/,pre_grt.tcl post_grt.tcl))
+	$(call top_stamp,grt,$(addprefix $(TOP_FLOW_DIR)/,pre_grt.tcl post_grt.tcl) $(PROJECT_ROOT)/tools/flow_top.mk)
 $(TOP_STAMPS)/route.sum: FORCE
-	$(call top_stamp,route,$(TOP_FLOW_DIR)/route_eco.tcl)
+	$(call top_stamp,route,$(PROJECT_ROOT)/tools/route_eco.tcl)
 $(TOP_STAMPS)/finish.sum: FORCE
 	$(call top_stamp,finish,$(addprefix $(TOP_FLOW_DIR)/,final_rc.tcl final_timing.tcl))
 
@@ -99,7 +100,12 @@ top-place: $(TOP_RESULTS)/3_place.odb
 # CLOCK TREE TO GDS
 # These stages time and repair at SS and FF (TOP_BACKEND=1). Detailed
 # routing starts only where the global route passed its gate.
-TOP_BACKEND_ORFS = $(TOP_ORFS) TOP_BACKEND=1 NUM_CORES=$(BACKEND_THREADS)
+# The router's timing repair keeps extra hold slack in hand at ends that
+# already meet the margin, unless told otherwise; at the top's global route
+# that added about 1,100 buffers after the worst hold slack had reached the
+# margin (runs/hold_repair.rst). The layout hooks pass these options on.
+TOP_REPAIR_TIMING_ARGS = -hold_missed_only
+TOP_BACKEND_ORFS = $(TOP_ORFS) TOP_BACKEND=1 NUM_CORES=$(BACKEND_THREADS) REPAIR_TIMING_ARGS="$(TOP_REPAIR_TIMING_ARGS)"
 TOP_REPORTS := $(TOP_BUILD)/orfs/reports/asap7/palmas_smx/base
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/smx_tile_$(corner).lib) $(TOP_STAMPS)/cts.sum
