@@ -26,6 +26,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 export SCAN_EN_FREE = 1
 
 # FLOORPLAN
+# The outline is frozen since the RTL freeze (the floorplan note): die
+# 391.824 x 298.890 um, spine rows 17.550 um between channels of 9.990 um.
+export SPINE_ROWS_UM = 17.550
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
@@ -108,7 +111,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # DETAILED ROUTE
 # The router gets 15 minutes; what it leaves goes to the ECO after it.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -droute_time_limit 900 -verbose 1 -drc_report_iter_step 5
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_eco.tcl
 
 # FINISH
 # The tiles' layout goes into the top's GDS; M8 and M9 get the resistance

@@ -10,8 +10,10 @@ source $::env(TOP_SDC)
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 
 # REPAIR AT BOTH CORNERS
+# REPAIR_TIMING_ARGS carries options of the router's own repair, set in the
+# tools' make include.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}[expr {[info exists ::env(REPAIR_TIMING_ARGS)] ? $::env(REPAIR_TIMING_ARGS) : ""}]
 detailed_placement
 check_placement -verbose
 

@@ -33,5 +33,5 @@ puts "\nWorst paths from the tiles into the spine"
 report_checks -from $tile_outputs -format end -group_path_count 10
 puts "\nWorst path in full"
 report_checks -path_group clk -fields {fanout capacitance slew} -digits 1
-puts "\nBy register"
-report_failing_paths -format tsv -slack_max 20 -max_count 20
+puts "\nEndpoints within 20 ps of the clock"
+report_checks -path_delay max -slack_max 20 -group_path_count 20 -format end

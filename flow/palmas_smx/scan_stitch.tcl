@@ -246,6 +246,9 @@ set enable_pins [lmap entry [concat $core_flops $apb_flops] { [lindex $entry 2] 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend enable_pins [$inst findITerm $::env(SCAN_ENABLE_PORT)]
+  } elseif {[string match $::env(SCAN_CLOCK_GATES) [[$inst getMaster] getName]]} {
+    # The scan swap tied each clock gate's test enable to the port.
+    lappend enable_pins [$inst findITerm SE]
   }
 }
 set stale {}

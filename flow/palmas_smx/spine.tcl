@@ -168,6 +168,28 @@ foreach count {1 2} {
     height [expr {$rows + 2 * $channel}] utilization [expr {$area / ($rows * $die_width)}] share $bus_share]
 }
 
+proc um {value} {
+  format %.3f [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# FROZEN OUTLINE
+# The outline was fixed at the RTL freeze. Where the flow gives the frozen
+# height of the rows (SPINE_ROWS_UM), the spine keeps it, and the derivation
+# above only reports what the netlist alone would ask for: clock gates took
+# the enable multiplexers out of the spine after the freeze.
+if {[info exists ::env(SPINE_ROWS_UM)]} {
+  set frozen_rows [expr {round($::env(SPINE_ROWS_UM) * $dbu)}]
+  if {$frozen_rows % $row_height != 0} {
+    error "spine: SPINE_ROWS_UM $::env(SPINE_ROWS_UM) is not a whole number of rows"
+  }
+  set entry [dict get $derivation $lanes]
+  puts "spine: rows frozen at [um $frozen_rows] um, where the netlist alone asks for [um [dict get $entry rows]] um"
+  dict set entry rows $frozen_rows
+  dict set entry height [expr {$frozen_rows + 2 * [dict get $entry channel]}]
+  dict set entry utilization [expr {[dict get $entry area] / ($frozen_rows * $die_width)}]
+  dict set derivation $lanes $entry
+}
+
 # VERTICAL STACK
 # South tiles (MX) from the die's bottom edge, the south channel, the rows,
 # the north channel and the north tiles (R0), every pin edge on the spine.
@@ -199,10 +221,6 @@ foreach inst $tiles {
 set strap_pitch [expr {$column_pitch / 4}]
 set strap_offset [expr {2 * $dbu}]
 set strap_width_m7 [expr {round(0.544 * $dbu)}]
-
-proc um {value} {
-  format %.3f [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-}
 
 array set ::spine [list \
   lanes $lanes \
