@@ -15,7 +15,8 @@ TILE_CONFIG = flow/smx_tile/config.mk
 
 .PHONY: all tile synth-tile synth-tile-lanes1 floorplan-tile place-tile check-floorplan-tile-fault \
   slice-report-tile slice-report-tile-fault check-floorplan-tile equiv-tile \
-  signoff-early-tile clean-tile cts-tile grt-tile route-tile finish-tile slice-report-tile-routed FORCE
+  signoff-early-tile clean-tile cts-tile grt-tile route-tile finish-tile slice-report-tile-routed \
+  tile-picture-final FORCE
 
 all: tile
 
@@ -162,6 +163,14 @@ slice-report-tile-routed: $(STAMPS)/finish.done
 	  DATABASE=$(RESULTS)/6_final.odb $(SLICE_SETTINGS)) || { cat $(TILE_BUILD)/slice_report_routed.log; exit 1; }
 	sed -n '/^lane/,$$p' $(TILE_BUILD)/slice_report_routed.log
 
+# PICTURE
+# OpenROAD draws the routed tile from its final DEF.
+tile-picture-final: $(STAMPS)/finish.done
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_DEF=$(RESULTS)/6_final.def \
+	TILE_PICTURE=$(CURDIR)/doc/images/smx_tile_routed.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/smx_tile/picture.tcl > $(TILE_BUILD)/picture_final.log 2>&1 \
+	  || { tail -5 $(TILE_BUILD)/picture_final.log; exit 1; }
+
 # FLOORPLAN CHECK
 # check-floorplan-tile-fault moves one pin in memory and must fail.
 CHECK_SETTINGS = DATABASE=$(RESULTS)/3_place.odb CONFIG=$(TILE_CONFIG) PACKAGE=$(RTL_DIR)/smx_pkg.sv
@@ -241,11 +250,11 @@ ci-function-top:
 
 ci-layout:
 	$(MAKE) --no-print-directory tile reset-sim
-	$(MAKE) --no-print-directory top-views top-synth top-place top-placed-def top-early-placed
+	$(MAKE) --no-print-directory top-views top-synth equiv-top top-place top-placed-def top-early-placed
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top
 
 ci-faults: slice-report-tile-fault check-floorplan-tile-fault scan-shift-tile-fault reset-sim-fault \
-  flat-timing-ss-fault vt-share-fault utilization-fault
+  flat-timing-ss-fault vt-share-fault utilization-fault equiv-top-fault
 
 # FULL SIGN-OFF
 # Both levels to GDS, the top on the routed tile's views, then the sign-off
@@ -256,15 +265,17 @@ ci-faults: slice-report-tile-fault check-floorplan-tile-fault scan-shift-tile-fa
 # placed databases.
 OWN_ROUTED_CHECKS = flat-timing-ss flat-timing-ff power-ratio vt-share
 SIGNOFF_STEPS = \
-  "tile layout:$(MAKE) --no-print-directory finish-tile slice-report-tile-routed" \
-  "top layout:$(MAKE) --no-print-directory top-finish top-picture-final TILE_STAGE=6_final" \
+  "tile layout:$(MAKE) --no-print-directory finish-tile slice-report-tile slice-report-tile-routed tile-picture-final" \
+  "top layout:$(MAKE) --no-print-directory equiv-top top-finish top-picture-final TILE_STAGE=6_final" \
   "tile sign-off:signoff run signoff/smx_tile.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
   "top sign-off:signoff run signoff/palmas_smx.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
   "scan shift:$(MAKE) --no-print-directory scan-shift-tile scan-shift-top SCAN_STAGE=6_final" \
   "reset simulation:$(MAKE) --no-print-directory reset-sim" \
   "own checks:$(MAKE) --no-print-directory $(OWN_ROUTED_CHECKS) OWN_STAGE=routed" \
   "own checks' faults:$(MAKE) --no-print-directory $(addsuffix -fault,$(OWN_ROUTED_CHECKS)) OWN_STAGE=routed" \
-  "utilization:$(MAKE) --no-print-directory utilization utilization-fault"
+  "utilization:$(MAKE) --no-print-directory utilization utilization-fault" \
+  "hand-off:$(MAKE) --no-print-directory handoff" \
+  "hand-off fault:$(MAKE) --no-print-directory handoff-fault"
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -278,3 +289,4 @@ FORCE:
 -include flow/palmas_smx/top.mk
 -include tools/checks.mk
 -include tools/own_checks.mk
+-include tools/handoff.mk

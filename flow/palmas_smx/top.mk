@@ -45,3 +45,4 @@ TOP_EARLY ?= $(PROJECT_ROOT)/build/signoff-early-top
 
 # RULES
 include $(PROJECT_ROOT)/tools/flow_top.mk
+include $(PROJECT_ROOT)/tools/equiv_top.mk

@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import hashlib
+import os
+import subprocess
+import sys
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git(*words):
+    return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout
+
+
+def read_checks(folder):
+    """{file: [(verdict, text)]} from every result file of the read-back."""
+    checks = {}
+    files = sorted(glob.glob(os.path.join(folder, "*.txt")))
+    for path in files:
+        with open(path) as handle:
+            for line in handle:
+                verdict, name, text = line.rstrip("\n").split("\t", 2)
+                checks.setdefault(name, []).append((verdict, text))
+    return files, checks
+
+
+def rc_corners(rules):
+    with open(rules) as handle:
+        return sum(1 for line in handle if line.startswith("DensityModel "))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--dir", required=True, help="the hand-off folder")
+    parser.add_argument("--checks", required=True, help="the folder of read-back results")
+    parser.add_argument("--built", nargs="+", action="append", required=True, metavar=("TARGET", "FILE"),
+                        help="a make target and the files it wrote")
+    parser.add_argument("--rc-rules", required=True, help="the platform's extraction rules")
+    parser.add_argument("--input", action="append", default=[], metavar="NAME=PATH",
+                        help="a folder that the views were written from")
+    parser.add_argument("--exceptions-left-out", action="append", default=[], metavar="LEVEL",
+                        help="a level whose timing models were written without some of its SDC's exceptions")
+    args = parser.parse_args()
+
+    # INPUTS
+    failures = []
+    result_files, checks = read_checks(args.checks)
+    if not result_files:
+        failures.append(f"no read-back results in {args.checks}")
+    listed = {}
+    for target, *files in args.built:
+        for path in files:
+            listed[os.path.relpath(path, args.dir)] = target
+    present = {os.path.relpath(os.path.join(root, name), args.dir)
+               for root, _, names in os.walk(args.dir) for name in names} - {"MANIFEST.txt"}
+    for name in sorted(present - set(listed)):
+        failures.append(f"{name} is in the hand-off but no target lists it")
+    for name in sorted(listed):
+        if name not in present:
+            failures.append(f"{name} is missing")
+            continue
+        verdicts = checks.get(name, [])
+        if not verdicts:
+            failures.append(f"{name} was not read back")
+        for verdict, text in verdicts:
+            if verdict != "PASS":
+                failures.append(f"{name}: {text}")
+    corners = rc_corners(args.rc_rules)
+    if corners != 1:
+        failures.append(f"{args.rc_rules} holds {corners} RC corners; each corner's SPEF must then be extracted on its own")
+    if failures:
+        for failure in failures:
+            print(f"FAIL  {failure}")
+        print("Hand-off manifest: FAIL")
+        return 1
+
+    # PROVENANCE
+    commit = git("rev-parse", "HEAD").strip()
+    changed = [line[3:] for line in git("status", "--porcelain").splitlines() if line.strip()]
+
+    lines = [
+        "Palmas-SMX hand-off",
+        "",
+        f"Commit: {commit}",
+    ]
+    if changed:
+        lines.append(f"The working tree differed from the commit in {len(changed)} files: {', '.join(changed)}")
+    else:
+        lines.append("The working tree matched the commit.")
+    lines += [
+        "Every file was written afresh by make handoff in one run, by the target named with it.",
+        "",
+        "Inputs",
+        "",
+    ]
+    lines += [f"* {name}: {os.path.abspath(path)}" for name, _, path in (item.partition("=") for item in args.input)]
+    lines += [
+        "",
+        "Views",
+        "",
+        "* Liberty: write_timing_model in the router on the routed database, one corner a session,",
+        "  from the SDC without its set_driving_cell lines, with the routed SPEF, propagated clocks",
+        "  and no source latency. The top's views load the tile's view of the same corner.",
+        "* LEF: write_abstract_lef on the routed database, in the SS session.",
+        "* Netlist: the flow's final netlist (6_final.v).",
+        f"* SPEF: the flow's extraction of the routed database (6_final.spef). The platform's rules",
+        f"  ({args.rc_rules}) hold one RC corner, so the SS and FF files are the same",
+        "  extraction, copied once for each corner.",
+        "* SDC: the project's SDC sourced in the router on the routed database, with SS and FF and",
+        "  the routed SPEF loaded and ::clock_tree_built set, then written by write_sdc. Port budgets",
+        "  count from the register pin nearest the mean clock arrival. The library name of",
+        "  set_driving_cell is taken out so that the file reads at either corner.",
+        "* GDS: the flow's final GDS. The top's holds the tile's layout.",
+    ]
+    for level in args.exceptions_left_out:
+        lines += [
+            f"* The {level} Liberty views leave out the SDC's path exceptions with -through or -to,",
+            "  which write_timing_model does not carry, so they may be tighter than the SDC on those paths.",
+        ]
+    lines += [
+        "",
+        "Files",
+        "",
+    ]
+    for name in sorted(listed):
+        lines += [
+            name,
+            f"  sha256   {sha256(os.path.join(args.dir, name))}",
+            f"  built by make {listed[name]} at {commit[:12]}",
+        ]
+        texts = list(dict.fromkeys(text for _, text in checks[name]))
+        for number, text in enumerate(texts):
+            lines.append(f"  {'checked ' if number == 0 else '        '} {text}")
+        lines.append("")
+    with open(os.path.join(args.dir, "MANIFEST.txt"), "w") as out:
+        out.write("\n".join(lines))
+    print(f"Hand-off manifest: PASS, {len(listed)} files in {os.path.join(args.dir, 'MANIFEST.txt')}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

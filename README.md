@@ -78,8 +78,13 @@ takes about 15 minutes.
 takes both levels from a clean checkout to GDS, the top on the routed
 tile's views, runs the sign-off command in full on each level, and then
 the scan shift, reset, flat timing, idle power, SLVT and utilization
-checks with their fault cases. `make tile`, `make finish-tile` and the
-`top-*` targets build the levels one stage at a time.
+checks with their fault cases. Its last steps run `make handoff`, which
+writes the views of both levels for the chip (GDS, abstract, Liberty at SS
+and FF, netlist, SPEF and SDC of each mode) into `build/handoff`, reads
+each one back and lists them in its `MANIFEST.txt`, and `make
+handoff-fault`, which shows that the read-back refuses a cut Liberty, a cut
+GDS and an SDC with a `source` line. `make tile`, `make finish-tile` and
+the `top-*` targets build the levels one stage at a time.
 
 The project needs the sign-off command `signoff` and the tools listed in
 [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts in
