@@ -1,6 +1,21 @@
 Palmas-SMX floorplan
 ====================
 
+Pictures
+--------
+
+The routed top level (``make top-picture-final``) and the routed tile
+(``make tile-picture-final``), each drawn by OpenROAD from its final DEF
+with the supply nets hidden. The top shows the tiles as abstracts.
+
+.. image:: images/palmas_smx_routed.png
+   :width: 60%
+   :alt: Routed top level, 391.824 x 298.890 um
+
+.. image:: images/smx_tile_routed.png
+   :width: 15%
+   :alt: Routed tile, 47.088 x 130.680 um
+
 Top level
 ---------
 
@@ -36,7 +51,11 @@ We size the spine first, and the die follows from the tile outline.
   The area counts the scan flops that replace the plain flops right after
   the floorplan (482.6 um2 of the 3,816.2 um2). At the die width this gives
   17.39 um, rounded up to 17.55 um (65 rows of 0.27 um), and the rows are
-  filled to 55.5%.
+  filled to 55.5%. The outline was frozen there. Since the spine's clock
+  gates replaced its enable multiplexers, the netlist alone asks for
+  15.12 um of rows (3,280.9 um2 with scan); the flow's setting
+  ``SPINE_ROWS_UM`` keeps the frozen 17.55 um, and the placed rows are
+  filled to 54.4% (``runs/spine_clock_gating.rst``).
 * Bus width. The widest section is at the west end: 32 score bits per lane
   for each tile, and 42 bits that every tile reads (control word, SCALE, CAP,
   stall and reset). At each column the score bus drops 64 bits per lane and
