@@ -11,7 +11,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-views top-synth top-floorplan top-place top-placed-def top-report top-picture \
+.PHONY: top-views top-synth top-floorplan top-place top-placed-def top-report top-picture top-gds-dedupe-fault \
   top-early top-early-placed top-bumps top-clean top-picture-final top-cts top-grt top-route top-finish FORCE
 
 # TILE VIEWS
@@ -120,9 +120,26 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sum
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
 	$(TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TILE_VIEWS)/smx_tile.gds $(TOP_STAMPS)/finish.sum
+# The stream-out merges the kit's cells and the tile's GDS, which carries
+# its own copies of the same library and via cells, so each of their shapes
+# stands twice; gds_dedupe.py keeps one and checks the kit's cells.
+TOP_KIT_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+top_gds_dedupe = $(if $(PYTHON_EXE),,$(error PYTHON_EXE must name a Python with the klayout module)) \
+  $(PYTHON_EXE) $(TOP_FLOW_DIR)/gds_dedupe.py $(1) palmas_smx $(TOP_KIT_GDS)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TILE_VIEWS)/smx_tile.gds $(TOP_STAMPS)/finish.sum $(TOP_FLOW_DIR)/gds_dedupe.py
 	$(TOP_BACKEND_ORFS) do-finish do-gds
+	$(call top_gds_dedupe,$@) || { rm -f $@; exit 1; }
 	grep -E '^(slow|fast) ' $(TOP_REPORTS)/6_final_timing.rpt
+
+# The fault adds one box to a library cell in a copy; the cleanup must refuse it.
+top-gds-dedupe-fault: $(TOP_RESULTS)/6_final.gds
+	$(PYTHON_EXE) -c "import klayout.db as db, sys; l = db.Layout(); l.read(sys.argv[1]); \
+	  l.cell('INVx1_ASAP7_75t_R').shapes(l.layer(1, 0)).insert(db.Box(0, 0, 10, 10)); l.write(sys.argv[2])" \
+	  $< $(TOP_BUILD)/gds_dedupe_fault.gds
+	! $(call top_gds_dedupe,$(TOP_BUILD)/gds_dedupe_fault.gds)
+	rm -f $(TOP_BUILD)/gds_dedupe_fault.gds
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
