@@ -266,7 +266,7 @@ ci-faults: slice-report-tile-fault check-floorplan-tile-fault scan-shift-tile-fa
 OWN_ROUTED_CHECKS = flat-timing-ss flat-timing-ff power-ratio vt-share
 SIGNOFF_STEPS = \
   "tile layout:$(MAKE) --no-print-directory finish-tile slice-report-tile slice-report-tile-routed tile-picture-final" \
-  "top layout:$(MAKE) --no-print-directory equiv-top top-finish top-picture-final TILE_STAGE=6_final" \
+  "top layout:$(MAKE) --no-print-directory equiv-top top-finish top-gds-dedupe-fault top-picture-final TILE_STAGE=6_final" \
   "tile sign-off:signoff run signoff/smx_tile.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
   "top sign-off:signoff run signoff/palmas_smx.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
   "scan shift:$(MAKE) --no-print-directory scan-shift-tile scan-shift-top SCAN_STAGE=6_final" \
