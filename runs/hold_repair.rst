@@ -10,7 +10,8 @@ Where the buffers were
 
 Each hold buffer was traced back through buffers to the first cell that
 drives it, on the routed database of that run (a script of the router's
-database commands, run by hand, not committed):
+database commands, run by hand, not committed). The last column is the
+layout with the clock tree options of ``runs/clock_tree.rst``:
 
 .. list-table::
    :header-rows: 1
@@ -18,27 +19,35 @@ database commands, run by hand, not committed):
    * - Driven from
      - Clean run ``61be974``
      - After (gates and repair change)
+     - With the tree change
    * - input ports (score stream, APB, scan)
      - 1,177
      - 1,899
+     - 1,891
    * - enable multiplexers of spine registers (``AO32``)
      - 1,047
      - 0 (the gates replaced the multiplexers)
+     - 0
    * - other logic of the spine
      - 87
      - 134
+     - 268
    * - spine flops (scan and data paths inside the spine)
      - 349
      - 750
+     - 576
    * - a tile's ``scan_out``
      - 239 (7.5 a chain)
      - 8
+     - 23
    * - a tile's ``out_prob`` and ``out_stat`` pins
      - 152
+     - 0
      - 0
    * - total
      - 3,051
      - 2,791
+     - 2,758
 
 The tile-to-spine arrival at FF
 -------------------------------
@@ -93,21 +102,27 @@ Figures
    * - Figure
      - Clean run ``61be974``
      - After (gates and repair change)
+     - With the tree change
    * - Hold buffers added after the tree
      - 1,615 for 1,470 ends
      - 2,774 for 1,934 ends
+     - 2,461
    * - Hold buffers added after global route
      - 1,697 for 133 ends
      - 168 for 161 ends
+     - 297
    * - Hold buffers in the routed spine
      - 3,051
      - 2,791
+     - 2,758
    * - Worst hold at FF, flow final
      - +4.9 ps, ``score_data[27]`` to ``u_west.skid_data[1051]``
      - +5.9 ps
+     - +5.5 ps
    * - Worst hold at FF, sign-off
      - +2.0 ps (layout of the grid fix, ``cb19132``)
-     - |signoff_hold|
+     - not run on this layout
+     - +4.7 ps (``--only clocks,slack,electrical``)
 
 More buffers come after the tree now, because the clock gates took out the
 enable multiplexers that had delayed the inputs, and the gated capture

@@ -35,7 +35,7 @@ Figures
 Before: the clean sign-off run at commit ``61be974`` (synthesis, flow
 reports) and the own checks on the routed layout of the grid fix at commit
 ``cb19132``. After: the layout from synthesis to GDS of the working tree
-that became commit |after| (``make top-finish TILE_STAGE=6_final`` on the
+committed as ``290aeac`` (``make top-finish TILE_STAGE=6_final`` on the
 routed tile, with the hold repair change of ``runs/hold_repair.rst``), and
 the own checks on it.
 
@@ -66,13 +66,16 @@ the own checks on it.
      - 564.4 ps mean, skew 63.6 ps over the registers
    * - Idle over busy power, top's own cells
      - 48.02%
-     - |top_idle|
+     - 27.15% (5.299 of 19.514 mW at TT)
    * - Idle over busy power, block
      - 7.39%
-     - |block_idle|
+     - 4.25% (8.592 of 202.003 mW at TT)
    * - Scan shift through all 33 chains (routed netlist)
      - pass
      - pass, 3,720 shifts
+   * - Flat timing, worst setup at SS / hold at FF (routed)
+     - +10.7 / +10.5 ps
+     - +10.7 ps (inside tiles) / +7.2 ps (inside the spine)
 
 The skew over all registers grew, because a gated branch ends one cell
 deeper than a free one and the tree builder balances them coarsely. The

@@ -83,8 +83,15 @@ endif
 
 # CLOCK TREE
 # The tree builder reads each tile's insertion delay from its view and
-# starts the tile branches that much earlier.
-export CTS_ARGS = -max_skew 35 -sink_clustering_enable -repair_clock_nets
+# starts the tile branches that much earlier. Behind each of the spine's
+# clock gates a BUFx2 drove the registers, and with the gate's own slow
+# edge a gated branch took up to 120 ps at SS after its leaf, so a few port
+# registers came 50 ps after the mean. The tree aims at 40 ps edges at the
+# register pins and uses no buffer below BUFx4, which keeps the gated
+# branches even (runs/clock_tree.rst).
+export CTS_ARGS = -max_skew 35 -sink_clustering_enable -repair_clock_nets -max_sink_slew 40 \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+  BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 export CLOCK_PORT = clk
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export PORT_BUFFER = BUFx3_ASAP7_75t_L
