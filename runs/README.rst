@@ -121,6 +121,28 @@ Hold is the worst at FF. Area is the cell area as the flow reports it.
      - 0
      - 35,718 cells in the spine
      - `top_route`_, `signoff`_
+   * - top, spine clock gates, outline frozen
+     - top
+     - 2
+     - GDS
+     - +40.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - spine rows at 54.4%
+     - `spine_clock_gating`_, `hold_repair`_
+   * - top, tree with 40 ps edges and BUFx4 and up (release 1.0)
+     - top
+     - 2
+     - GDS
+     - +33.8
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 29,811 cells placed in the spine
+     - `clock_tree`_, `signoff`_, `release_1_0`_
 
 .. _first_synthesis: first_synthesis.rst
 .. _tile_place: tile_place.rst
@@ -128,12 +150,19 @@ Hold is the worst at FF. Area is the cell area as the flow reports it.
 .. _tile_route: tile_route.rst
 .. _top_route: top_route.rst
 .. _signoff: signoff.rst
+.. _spine_clock_gating: spine_clock_gating.rst
+.. _hold_repair: hold_repair.rst
+.. _clock_tree: clock_tree.rst
+.. _release_1_0: release_1_0.rst
 
 The testbench's first full run against the RTL is recorded in
 `bench_first <bench_first.rst>`_.
 
-``make ci`` on a clean checkout with an empty home folder took 14 min 58 s
-and passed. The tile's mutant check is open there at 25 of 30 (26 needed),
-as listed in ``signoff/pending``; the top's passes. The full sign-off is
-recorded in `signoff`_, the RTL freeze in `rtl_freeze <rtl_freeze.rst>`_,
-and the checks of our own in `own_checks <own_checks.rst>`_.
+``make ci`` builds in a new, empty folder for each run and removes it at
+the end. On a clean clone of commit ``3673c79`` with an empty home folder
+it passed in 16 min 24 s (984 s). The tile's mutant check is open there at
+25 of 30 (26 needed), as listed in ``signoff/pending``; the top's passes.
+The full sign-off is recorded in `signoff`_ and release 1.0 in
+`release_1_0`_, the RTL freeze in `rtl_freeze <rtl_freeze.rst>`_, the checks
+of our own in `own_checks <own_checks.rst>`_, and the tile's mutant score
+in `tile_mutants <tile_mutants.rst>`_.

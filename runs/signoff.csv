@@ -5,19 +5,19 @@ palmas_smx,bench_idle_end_ns,3651.45
 palmas_smx,bench_idle_start_ns,2651.55
 palmas_smx,bench_latency_cycles,23
 palmas_smx,bench_scores_per_cycle,32
-palmas_smx,cell_area_um2,5115.98
+palmas_smx,cell_area_um2,4511.33
 palmas_smx,core_area_um2,6876.51
 palmas_smx,die_area_um2,117112
 palmas_smx,excepted_endpoints,368
 palmas_smx,exceptions,18
-palmas_smx,hold_slack_ns,0.009721
+palmas_smx,hold_slack_ns,0.004725
 palmas_smx,max_delays_ns,10.909
 palmas_smx,period_ns,0.909
-palmas_smx,power_mw,127.796
-palmas_smx,setup_slack_ns,0.029369
-palmas_smx,synth_cells,21961
-palmas_smx,timed_endpoints,31588
-palmas_smx,wire_length_um,584229
+palmas_smx,power_mw,121.44
+palmas_smx,setup_slack_ns,0.039069
+palmas_smx,synth_cells,15406
+palmas_smx,timed_endpoints,33768
+palmas_smx,wire_length_um,540597
 smx_tile,bench_busy_end_ns,2438.39
 smx_tile,bench_busy_start_ns,379.508
 smx_tile,bench_idle_end_ns,3651.45

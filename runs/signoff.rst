@@ -2,11 +2,15 @@ Full sign-off at both levels
 ============================
 
 ``make signoff SIGNOFF_RECORD=--record`` ran on a clean checkout of commit
-``61be974`` with an empty build folder: both levels from synthesis to GDS,
-the sign-off command in full on each level, then the scan shift, reset,
-flat timing, idle power, SLVT and utilization checks with their fault
-runs. It took 100 minutes on 15 cores. The lock check reads
-N/A there, because the checkout had no lock beside it; CI compares the lock.
+``0d08d06`` with an empty build folder and an empty home folder: both levels
+from synthesis to GDS, the top's equivalence proof, the sign-off command in
+full on each level, the scan shift, reset, flat timing, idle power, SLVT and
+utilization checks with their fault runs, and the hand-off views with their
+read-back and its fault run. Every step passed, and the run took 84 minutes
+(5,036 s) on 15 cores. This is the release 1.0 run
+(``runs/release_1_0.rst``). The lock check reads N/A there, because the
+checkout had no lock beside it; CI compares the lock. ``runs/signoff.csv``
+holds the figures that this run wrote.
 
 Verdicts
 --------
@@ -20,29 +24,31 @@ Verdicts
      - Not passed
    * - ``smx_tile``
      - SIGNOFF OPEN
-     - 24 checks
-     - mutants, open (25 of 30, row ``smx_tile:mutants``)
+     - 25 checks
+     - mutants, open at 25 of 30 caught (row ``smx_tile:mutants``)
    * - ``palmas_smx``
-     - SIGNOFF FAIL
-     - 26 checks
-     - drc failed (V6.S.1-2-3, 14,322 markers); levels open, because the
-       tile's run says OPEN
+     - SIGNOFF OPEN
+     - 27 checks
+     - levels, open because the tile's run says OPEN (row
+       ``palmas_smx:levels``)
 
-The DRC markers sat in the via arrays from the spine's rails up to the M7
-straps, which took the grid generator's default cut pitch::
+Neither level is signed off. Both open items are in ``signoff/pending``;
+the tile's score and its four attempts are in ``runs/tile_mutants.rst``.
+The release bars (``--release``) were not run, since nothing may be open
+under them.
 
-    fail rule/V6.S.1-2-3: 14322 of 'Min. spacing between V6 : 45nm' at (14.51, 153.90) in palmas_smx ...
+The last lines of the two runs::
 
-The stacks now take the same cut pitch as the cuts onto the tiles' pins
-(0.078 um). The top was laid out again from the floorplan with that fix,
-and the checks of its layout ran again on it (below). The levels item
-stays open with the tile's mutant score and is listed in
-``signoff/pending``.
+    OPEN  mutants      1 of 2 items passed, 1402 s
+    SIGNOFF OPEN smx_tile (not signed off): 25 passed; open: mutants; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  clocks       16 of 16 items passed, 799 s
+    PASS  ir           2 of 2 items passed, 826 s
+    SIGNOFF OPEN palmas_smx (not signed off): 27 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 Figures
 -------
 
-From ``report.json`` of each level, for the run above.
+From ``report.json`` of each level.
 
 .. list-table::
    :header-rows: 1
@@ -52,28 +58,49 @@ From ``report.json`` of each level, for the run above.
      - ``palmas_smx``
    * - Setup slack, worst corner (SS)
      - +20.6 ps
-     - +29.4 ps
+     - +39.1 ps, ``score_data[549]`` into ``u_west.capture_data[549]``
    * - Hold slack, worst corner (FF)
      - +10.3 ps
-     - +9.7 ps
+     - +4.7 ps, ``score_data[8]`` into ``u_west.capture_data[8]``
+   * - Output hold at FF
+     - +46.8 ps
+     - +53.9 ps
    * - Clock latency, skew
      - 311 ps, 17.2 ps
-     - 614 ps, 15.2 ps (the top's own registers)
+     - 577 ps, 40.4 ps (the top's own registers)
+   * - Port registers from their mean, SS
+     - 6.0 ps
+     - 29.9 ps of 45.45 (3,879 ``clk`` registers), 3.4 ps (98 ``pclk``)
+   * - Clock slew at the registers, TT
+     - 22.5 ps
+     - 20.3 ps
    * - Static IR drop
      - 0.21% (1.5 mV), over its M6 pins
-     - 2.46% (17.2 mV) at the bump sites, limit 2.5%
+     - 2.36% (16.5 mV) on VSS and 1.03% (7.2 mV) on VDD at the bump sites,
+       limit 2.5%
    * - Power (workload, TT)
      - 6.75 mW
-     - 127.8 mW, 107.9 mW of it in the tiles
+     - 121.4 mW, 107.9 mW of it in the tiles
    * - Cells
      - 22,601 synthesized, 25,623 placed
-     - 21,961 synthesized, 36,791 placed, 383,511 over all levels
+     - 15,406 synthesized, 29,811 placed, 376,956 over all levels
    * - Mutants (all, control)
      - 83.3%, 95.0%
      - 96.7%, 90.0%
+   * - Coverage, lines and branches
+     - 100%, 100%
+     - 99.7%, 99.7%
    * - Wire length
      - 108,743 um
-     - 584,229 um
+     - 540,597 um
+   * - DRC
+     - 0 judged markers
+     - 0 judged markers (the deck on 240 of 1,200 windows)
+
+The flow's own final reports gave setup +13.6 ps and hold +10.6 ps for the
+tile and setup +33.8 ps and hold +5.5 ps for the top. Hold repair left
+2,758 buffers in the spine (2,461 after the tree and 297 after global
+route; ``runs/hold_repair.rst``).
 
 Checks of our own in the same run
 ---------------------------------
@@ -83,46 +110,42 @@ Checks of our own in the same run
     SCAN PASS: 2 chains, 3316 shifts
     SCAN PASS: 33 chains, 3720 shifts
     RESET PASS
-    Flat timing at ss: PASS (setup slack in ps: inside tiles +10.7, inside the spine +30.9, spine to tile +110.9, tile to spine +93.6)
-    Flat timing at ff: PASS (hold slack in ps: inside tiles +10.6, inside the spine +10.5, spine to tile +63.3, tile to spine +41.8)
-    Idle power ratio: PASS (block 7.39% (15.350 of 207.605 mW), tile 1.80%, top 48.02%, limit 15%)
+    Flat timing at ss: PASS (setup slack in ps: inside tiles +10.7, inside the spine +36.8, spine to tile +127.5, tile to spine +81.0)
+    Flat timing at ff: PASS (hold slack in ps: inside tiles +10.6, inside the spine +5.5, spine to tile +54.4, tile to spine +17.1)
+    Idle power ratio: PASS (block 4.44% (9.004 of 202.605 mW), tile 1.80%, top 28.39%, limit 15%)
     SLVT share: PASS (tile 0.00%, top 0.00%, block 0.00%, limit 25%)
     Utilization of the tile: PASS (tile 58.5%)
-    Utilization of the top: PASS (spine rows 62.6%, spine channels 9.990 and 9.990 um, tile channels 2.160 to 2.160 um, aspect 1.311)
+    Utilization of the top: PASS (spine rows 54.4%, spine channels 9.990 and 9.990 um, tile channels 2.160 to 2.160 um, aspect 1.311)
+    Slice report: PASS, 1580 registers within 2.0 um of their slots
+    Hand-off read-back: PASS
+    Hand-off manifest: PASS, 21 files in /tmp/release/build/handoff/MANIFEST.txt
 
-Every fault run failed as it must but one: the open-gate fault of the
-power check passed on the routed netlists (9.31%), because it opened only
-the gates' own output nets, and after the clock tree those drive buffers.
-The fault now follows the tree's buffers and inverters to the registers.
+Every fault run failed as it must: flat timing (tile to spine -137.1 ps at
+SS, spine to tile -168.7 ps at FF), idle power with every gate held open
+(block 78.42%), SLVT share (tile 49.31%), utilization (tile channels 2.106
+to 2.214 um), the GDS cleanup (a box added to a library cell), the top's
+equivalence (a gate's enable tied high), and the hand-off read-back (a cut
+Liberty, a cut GDS and an SDC with a ``source`` line).
 
-The idle power of the top's own cells is 48% of their full-load power,
-because the spine's 6,620 flops have no clock gates; the block as a whole,
-whose power is mostly in the tiles, meets the 15% limit.
+Earlier clean runs
+------------------
 
-After the fix
--------------
+.. list-table::
+   :header-rows: 1
 
-On the layout with the new cut pitch (commit ``cb19132``), the top's layout,
-timing and logic checks ran again with ``--only`` and passed: placement,
-grid, rtl, equiv, parasitics, electrical, slack (36 of 36), corners,
-macros, routing, lvs, ir and clocks. DRC passed as well (3 of 3 items, the deck on 240 of
-1,200 windows), and record passed against the figures written by the clean
-run. That run's figures: setup +26.8 ps, hold +2.0 ps at FF, static drop
-2.07%, 35,718 cells in the spine::
-
-    PASS  drc          3 of 3 items passed, 3033 s
-    PASS  record       8 of 8 items passed, 0 s
-    figures: ... cell_area_um2=5021.5 wire_length_um=5.7791e+05 period_ns=0.909 setup_slack_ns=0.026801 hold_slack_ns=0.002037
-
-The checks that do not read the layout (design, bench, coverage, mutants,
-gatesim, structure, crossings, sdc, constrained, exceptions, power, levels)
-were not run again on it; the RTL, constraints and configuration did not
-change between the two runs.
-
-The open-gate fault of the power check, after its change, fails on that
-layout as it must::
-
-    Opened every clock gate in the idle window in memory (93344 pins)
-    Idle power ratio: FAIL (block 74.05% (153.312 of 207.037 mW), tile 77.48%, top 48.54%, limit 15%)
-
-and the check itself passes there at 7.34% (15.205 of 207.037 mW).
+   * - Commit
+     - Run time
+     - Verdicts
+     - What followed
+   * - ``61be974``
+     - 100 min
+     - tile OPEN (mutants); top FAIL: DRC, 14,322 V6 spacing markers in
+       the via stacks from the spine's rails to the M7 straps
+     - the stacks take a cut pitch of 0.078 um (commit ``cb19132``); on
+       that layout the layout checks and DRC passed with ``--only``
+   * - ``290aeac``
+     - 103 min
+     - tile OPEN (mutants); top FAIL: clocks, six port registers 50.1 ps
+       from the mean at SS (limit 45.45), after the spine's clock gates
+     - the tree's slew aim and buffer list (``runs/clock_tree.rst``),
+       commit ``0d08d06``
