@@ -38,6 +38,13 @@ flow_run = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   TILE_BUILD=$(TILE_BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(PLATFORM_DONT_USE) $(FLOP_DONT_USE) $(CLOCK_GATE_DONT_USE)" $(1)
 
+# GLOBAL ROUTE OVERFLOW
+# The router goes on past overflow and leaves it to detailed routing; its
+# final congestion table and any edges still over capacity are shown.
+# grt_overflow(log)
+grt_overflow = grep -A12 'Final congestion report' $(1) | grep -E '^(Layer|Total)'; \
+  grep -E 'GRT-9014' $(1) | tail -1 || true
+
 # PLACE AND ROUTE SCRIPTS
 # pnr_script(script, log, environment)
 pnr_script = env $(3) $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1

@@ -115,6 +115,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(foreach corner,$(TILE_COR
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sum
 	$(TOP_BACKEND_ORFS) do-5_1_grt
 	grep -E '^(slow |fast |route gate)' $(TOP_REPORTS)/5_1_grt_timing.rpt
+	$(call grt_overflow,$(TOP_BUILD)/orfs/logs/asap7/palmas_smx/base/5_1_grt.log)
 	grep -q '^route gate: PASS' $(TOP_REPORTS)/5_1_grt_timing.rpt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
