@@ -115,6 +115,7 @@ $(STAMPS)/grt.sum: $(STAMPS)/cts.done FORCE
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum
 	$(call flow_run,TILE_BACKEND=1 NUM_CORES=$(BACKEND_THREADS) do-5_1_grt)
 	grep -E '^(slow |fast |route gate)' $(REPORTS)/5_1_grt_timing.rpt
+	$(call grt_overflow,$(TILE_BUILD)/flow/logs/asap7/smx_tile/base/5_1_grt.log)
 	grep -q '^route gate: PASS' $(REPORTS)/5_1_grt_timing.rpt
 	touch $@
 

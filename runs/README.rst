@@ -6,6 +6,16 @@ figures at SS (0.63 V, 100 C) with 5% derates and 27 ps of setup
 uncertainty, as the flow's reports give them: on ideal clocks up to
 placement, on the clock tree and extracted parasitics at the final stage.
 Hold is the worst at FF. Area is the cell area as the flow reports it.
+Overflow is what the router's global-route log gives: the congested gcell
+edges of its final table and the edges left over capacity, which detailed
+routing then has to clear. DRC is the detailed router's violation count.
+
+The top's rows up to the grid fix give an overflow of 0 from the route
+gate's line, which stated it without measuring it; the router does not stop
+on overflow. The global-route logs of the clean runs at commits ``61be974``
+and ``290aeac`` show 127 and 172 congested gcell edges at the top, near the
+west score pins, and detailed routing ended with 0 violations in both. The
+tile's logs show none.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +138,7 @@ Hold is the worst at FF. Area is the cell area as the flow reports it.
      - +40.6
      - 0
      - +5.9
-     - 0
+     - not recorded
      - 0
      - spine rows at 54.4%
      - `spine_clock_gating`_, `hold_repair`_
@@ -139,7 +149,7 @@ Hold is the worst at FF. Area is the cell area as the flow reports it.
      - +33.8
      - 0
      - +5.5
-     - 0
+     - 26 congested gcell edges, 3 over capacity
      - 0
      - 29,811 cells placed in the spine
      - `clock_tree`_, `signoff`_, `release_1_0`_

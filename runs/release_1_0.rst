@@ -66,8 +66,12 @@ Checks of our own
    * - Hand-off read-back
      - PASS, 21 files
 
-Each of these has a fault run, and every fault run failed as it must
-(``runs/signoff.rst``).
+In this run the fault runs of flat timing, idle power, SLVT share,
+utilization, the top's equivalence, the GDS cleanup and the hand-off
+read-back failed as they must (``runs/signoff.rst``). The fault runs of the
+scan shift, the reset simulation, the slice report and the floorplan check
+run in CI, not in ``make signoff``; they failed as they must in the CI run
+of commit ``3673c79``.
 
 Hand-off
 --------
