@@ -99,21 +99,25 @@ described in the verification note.
      - Port registers at both ends of a 336 um spine must all lie within
        30 ps of their mean clock arrival.
      - medium
-     - The top's tree holds all of its registers, the west and east port
-       registers among them, to a skew limit of 35 ps, so no group of
-       their own is needed. The routed top shows 17.1 ps at SS.
-     - Sign-off clocks check at both corners, and the flat timing script
-       on tile-to-spine paths (``runs/top_route.rst``,
-       ``runs/own_checks.rst``).
+     - The top's tree is built over all of its registers, the west and
+       east port registers among them, with a skew bound of 35 ps, so no
+       group of their own is needed. Since the spine's clock gates it also
+       aims at 40 ps edges with buffers from BUFx4 up
+       (``runs/clock_tree.rst``). In the release 1.0 run (commit
+       ``0d08d06``) the port registers lie within 29.9 ps of their mean
+       at SS, against the sign-off limit of 45.45 ps.
+     - Sign-off clocks check at SS, TT and FF, and the flat timing script
+       on the paths between tiles and spine (``runs/release_1_0.rst``).
    * - R11
      - At LANES = 2 the score bus fills every M4 and M6 track of two 8 um
        channels and the cell rows.
      - medium
      - The spine is derived first from the bus width, channels at most
        10 um, then the tile outline from area and the 1.3:1 aspect.
-     - The top floorplan script computes both cases. The top's global
-       route at two lanes ends without overflow, and detailed routing
-       without a marker (``runs/top_route.rst``).
+     - The top floorplan script computes both cases. In the release 1.0
+       run (commit ``0d08d06``) the top's global route left 3 gcell edges
+       with more wires than free tracks, and detailed routing ended
+       without a violation (the run's global and detailed route logs).
    * - S1
      - A pass's two sum words and the next pass's first rescale word meet
        on the tile's statistics output when the gap between passes is two
@@ -147,10 +151,10 @@ described in the verification note.
        cycle. The locked goal must follow LANES.
      - ``workload``.
    * - S5
-     - The word-length study found that 16 segments of width 1/2 cannot fit
-       tanh near zero better than 1.45e-3. That is 48 LSB of the capped
-       score at CAP = 63.75 and about 4% error in ``p`` at CAP = 30, where
-       most attention scores lie, and no word length removes it.
+     - The word-length study, which predates the release, found that 16
+       segments of width 1/2 cannot fit tanh near zero better than 47.4 LSB
+       of the capped score at CAP = 63.75 (Palmas-SMX specification,
+       section Segments and fit), and no word length removes it.
      - high
      - Sixteen segments of power-of-two widths on aligned boundaries,
        chosen to minimize the largest error, with the offset normalized to

@@ -5,8 +5,9 @@ Pictures
 --------
 
 The routed top level (``make top-picture-final``) and the routed tile
-(``make tile-picture-final``), each drawn by OpenROAD from its final DEF
-with the supply nets hidden. The top shows the tiles as abstracts.
+(``make tile-picture-final``) of the release 1.0 run (commit ``0d08d06``),
+each drawn by OpenROAD from its final DEF with the supply nets hidden. The
+top shows the tiles as abstracts.
 
 .. image:: images/palmas_smx_routed.png
    :width: 60%
@@ -34,8 +35,11 @@ and M8 and M9 carry power only.
 
 The floorplan scripts are in ``flow/palmas_smx``. ``spine.tcl`` derives every
 size below from the synthesized netlist and the tile's abstract when the
-floorplan step starts, and the later steps read its result, so that repair
-between the steps cannot move the outline.
+floorplan step starts, except the height of the rows, which is frozen. The
+later steps read its result, so that repair between the steps cannot move
+the outline. The figures in this section are from the release 1.0 run
+(``make signoff`` on commit ``0d08d06``, ``runs/release_1_0.rst``) unless
+they name another run.
 
 Derivation
 ~~~~~~~~~~
@@ -49,13 +53,15 @@ We size the spine first, and the die follows from the tile outline.
   between tiles, and a die 7 x 49.248 + 47.088 = 391.824 um wide.
 * Rows. The rows hold the top's cells at the starting utilization of 56%.
   The area counts the scan flops that replace the plain flops right after
-  the floorplan (482.6 um2 of the 3,816.2 um2). At the die width this gives
-  17.39 um, rounded up to 17.55 um (65 rows of 0.27 um), and the rows are
-  filled to 55.5%. The outline was frozen there. Since the spine's clock
-  gates replaced its enable multiplexers, the netlist alone asks for
-  15.12 um of rows (3,280.9 um2 with scan); the flow's setting
-  ``SPINE_ROWS_UM`` keeps the frozen 17.55 um, and the placed rows are
-  filled to 54.4% (``runs/spine_clock_gating.rst``).
+  the floorplan. The outline was frozen at the RTL freeze, before the
+  release, when 3,816.2 um2 of cells with scan gave 17.55 um of rows (65
+  rows of 0.27 um) filled to 55.5% (``runs/rtl_freeze.rst``). Since the
+  spine's clock gates replaced its enable multiplexers
+  (``runs/spine_clock_gating.rst``), the netlist alone asks for 15.12 um of
+  rows. The flow's setting ``SPINE_ROWS_UM`` keeps the frozen 17.55 um. In
+  the release 1.0 run the top's cells take 3,280.9 um2 with scan (482.6 um2
+  of it for scan), which fills the frozen rows to 47.7% at the floorplan
+  and to 54.4% after placement.
 * Bus width. The widest section is at the west end: 32 score bits per lane
   for each tile, and 42 bits that every tile reads (control word, SCALE, CAP,
   stall and reset). At each column the score bus drops 64 bits per lane and
@@ -66,46 +72,52 @@ We size the spine first, and the die follows from the tile outline.
   and below them. At two lanes the channels also use M2 (0.036 um pitch),
   which gives them 64.2 tracks per um. Each channel is sized so that the
   bus would take half of the spine's horizontal tracks, rows included, in
-  whole rows and at most 10 um. At two lanes half would need 11.61 um, so
-  the channels stop at 9.99 um (37 rows).
+  whole rows and at most 10 um. At two lanes half would need more than
+  10 um, so the channels stop at 9.99 um (37 rows).
 * Bus share. The script then takes the bus's share of the spine's
   horizontal tracks and fails above 60%, which keeps room for the rows' own
-  logic and for the drops into the tile pins. At two lanes the 1,066 bits
-  take 55.4% of 1,923 tracks.
+  logic and for the drops into the tile pins. The share is taken over the
+  rows that the netlist alone asks for, not the frozen ones. In the release
+  1.0 run the 1,066 bits take 58.1% of the tracks of a spine with 15.12 um
+  of rows.
 * Edges. The spine must also hold the west and east stream pins, one to a
   track on M4 and M6, and the rows would grow if it did not. The 1,028 west
   pins need 28.2 um, well inside the 37.53 um spine.
 
-.. list-table:: Spine at two lanes (``make top-floorplan``, ``spine:`` lines)
+.. figure-source: build/top-flow/orfs/logs/asap7/palmas_smx/base/2_1_floorplan.log, lines "spine:"
+
+.. list-table:: Spine at two lanes (release 1.0 run, commit ``0d08d06``, ``spine:`` lines of the top's floorplan step)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Top cell area with scan
-     - 3,816.2 um2 (482.6 um2 of scan)
+     - 3,280.9 um2 (482.6 um2 of scan)
    * - Tile pins by kind
      - score 64, outputs 48, flags 6, control 42
    * - Widest bus
      - 1,066 bits
    * - Rows
-     - 17.55 um, 55.5% utilization
+     - 17.55 um frozen (``SPINE_ROWS_UM``), 47.7% utilization; the netlist
+       alone asks for 15.12 um
    * - Channels
      - 9.99 um each, on M2, M4 and M6
    * - Spine
      - 37.53 um
    * - Bus share of the horizontal tracks
-     - 55.4%
+     - 58.1%, over 15.12 um of rows
    * - Die
      - 391.824 x 298.890 um, aspect 1.311
 
 The script derives the spine at one lane as well, from the same area scaled
-by the plan's instance estimates (15,000 against 20,000). That line gives
-30.51 um, and it only matters if the package goes back to one lane.
+by the plan's instance estimates (15,000 against 20,000). In the release
+1.0 run that line gives 30.78 um, and it only matters if the package goes
+back to one lane.
 
 The die comes out at an aspect of 1.311 for a tile of 47.088 x 130.680 um.
 A tile 131.937 um tall at the same width would give exactly 1.3.
 
-.. list-table:: Vertical stack at two lanes (``make top-floorplan``)
+.. list-table:: Vertical stack at two lanes (release 1.0 run, commit ``0d08d06``, ``spine:`` lines)
    :header-rows: 1
 
    * - Region
@@ -134,8 +146,8 @@ Hard placement blockages cover the channels between tiles and both routing
 channels of the spine, so that nothing but power is placed there. The tap
 step cuts the rows around the tiles with the routing channel's height as its
 vertical halo and the tile channel's width as its horizontal one, so rows
-and taps remain in the spine alone. Of the 1,107 rows across the die, 65
-remain, with 130 end caps and 503 taps.
+and taps remain in the spine alone. In the release 1.0 run, of the 1,107
+rows across the die 65 remain, with 130 end caps and 503 taps.
 
 Pins
 ~~~~
@@ -185,45 +197,51 @@ Placement
 Placement is timing driven at the slow corner (SS, 0.63 V, 100 C) with LVT
 and RVT cells, ideal clocks and wires estimated from placement. The tiles
 are timed through the Liberty view that ``make top-views`` writes from the
-placed tile.
+placed tile, or from the routed tile with its extracted parasitics when
+``TILE_STAGE=6_final`` is given, as in the sign-off run.
 
-.. list-table:: Placement at two lanes (``make top-synth``, ``make top-place``, ``make top-report``)
+.. figure-source: build/top-flow/orfs/logs/asap7/palmas_smx/base/2_1_floorplan.log (instances in the netlist), 2_3_floorplan_tapcell.log, 3_3_place_gp.log (port buffers), 3_4_place_resized.log (instance count), 3_5_place_dp.log (movable area); build/top-flow/orfs/reports/asap7/palmas_smx/base/3_detailed_place.rpt (slack); build/top-flow/synth/synth.log (cells and registers)
+
+.. list-table:: Placement at two lanes (release 1.0 run, commit ``0d08d06``, on the routed tile's views)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Cells after synthesis
-     - 22,414 (6,620 registers), the 16 tiles included
+     - 15,422 (6,620 registers), the 16 tiles included
    * - Instances after placement
-     - 28,821, with 16 tiles, 633 taps and end caps, and 1,927 port buffers
+     - 21,441, with 16 tiles, 633 taps and end caps, and 1,927 port buffers
        (1,086 in, 841 out)
    * - Cell area in the rows after placement
-     - 4,322.6 um2, 63.1% of the rows
+     - 3,740.7 um2, 54.4% of the rows
    * - Worst setup slack, ``clk``
-     - +45.4 ps
+     - +95.0 ps
    * - Worst setup slack, ``pclk``
-     - +4,091.4 ps
+     - +4,216.2 ps
    * - Total negative slack
      - 0 ps
-   * - Worst path from the spine into a tile
-     - +145.3 ps (``g_tile[7].u_tile/rst_in``)
-   * - Worst path from a tile into the spine
-     - +142.9 ps (``u_east.east_stat[260]``)
+   * - Worst register-to-register path, ``clk``
+     - +115.0 ps, from the spine into a tile (``u_west.capture_valid`` to
+       ``g_tile[15].u_tile/in_valid``)
 
-The worst functional path runs from ``score_valid``, 365 ps into the cycle,
-into the sequencer's block counter (``u_sequencer.blocks_left``), and the
-next is the west stage's ``score_ready``. The west capture register used to
-load on ``score_valid`` itself, which fanned the pin out to over a thousand
-capture enables and placed at -34.7 ps. It now loads on the ``score_ready``
-flop, and the top places at +45.4 ps.
+The worst functional path runs from ``prob_ready``, 410 ps into the cycle,
+into the fill count of the east stage's probability FIFO
+(``u_east.u_prob_fifo.store_count``). In the placement experiment of
+``runs/top_place.rst``, which predates the release, the west capture register
+still loaded on ``score_valid`` itself, which fanned the pin out to over a
+thousand capture enables and placed at -34.7 ps. It now loads on the
+``score_ready`` flop, which gave +45.4 ps in that experiment.
 
 The top's own flops are swapped to scan flops after the floorplan and
 stitched after the first global placement (``scan_stitch.tcl``). The
 ``clk`` flops are cut by x into 32 strips, one for each tile chain input,
 and chain ``2t + c`` runs from ``scan_in[2t+c]`` through chain ``c`` of tile
 ``t`` and then through its strip to ``scan_out[2t+c]``. The tiles' scan
-inputs stay on their ports as synthesis left them. The 185 ``pclk`` flops form chain 32. The clock
-tree, routing and the results of the routed top are in ``runs/top_route.rst``.
+inputs stay on their ports as synthesis left them. In the release 1.0 run
+the stitch puts 201 or 202 of the 6,435 ``clk`` flops behind each tile
+chain, and the 185 ``pclk`` flops form chain 32. The clock tree is
+described in ``runs/clock_tree.rst``, and the routed top of the release in
+``runs/release_1_0.rst``.
 
 Tile
 ----
@@ -255,10 +273,12 @@ replaces it right after the floorplan, so the area is the area with scan.
 
 The lane count was set from the first synthesis of the tile, before the
 scan swap, at one lane and at two (today ``make synth-tile-lanes1`` and
-``make synth-tile``). The plan asks for the count nearer 24,000 instances a tile, which is
-two lanes, and the package has ``LANES = 2``.
+``make synth-tile``). That run predates the tanh and scan changes and the
+release, and is recorded in ``runs/first_synthesis.rst``. The plan asks for
+the count nearer 24,000 instances a tile, which is two lanes, and the
+package has ``LANES = 2``.
 
-.. list-table:: First synthesis and the lane count
+.. list-table:: First synthesis and the lane count (``runs/first_synthesis.rst``, before the release)
    :header-rows: 1
 
    * - Figure
@@ -274,7 +294,9 @@ two lanes, and the package has ``LANES = 2``.
      - 308
      - 570
 
-.. list-table:: Tile outline at two lanes (``make place-tile``, ``Tile outline`` lines)
+.. figure-source: build/tile/synth/count.txt; build/tile/flow/logs/asap7/smx_tile/base/2_1_floorplan.log, lines "Tile outline:"
+
+.. list-table:: Tile outline at two lanes (release 1.0 run, commit ``0d08d06``, synthesis counts and ``Tile outline`` lines)
    :header-rows: 1
 
    * - Figure
@@ -337,7 +359,9 @@ pins, back east to west in the next band, and so on outward. The global
 placer then puts each stage's logic around its columns. The store, the sums
 and the control registers are left to the placer.
 
-.. list-table:: Slices at two lanes (``make place-tile``, ``make slice-report-tile``)
+.. figure-source: build/tile/flow/logs/asap7/smx_tile/base/3_3_place_gp.log, lines "Slices:"; build/tile/slice_report_place.log and slice_report_routed.log
+
+.. list-table:: Slices at two lanes (release 1.0 run, commit ``0d08d06``)
    :header-rows: 1
 
    * - Setting or figure
@@ -353,7 +377,7 @@ and the control registers are left to the placer.
        edge
    * - Tolerance of the slice report
      - 2 um from the slot
-   * - Largest distance from the slot on the placed tile
+   * - Largest distance from the slot, placed and routed tile
      - 0.000 um in every stage of both lanes
 
 Every fixed register keeps its slot in the database. ``slice_report.tcl``
@@ -369,8 +393,9 @@ Just after the floorplan, ``scan_swap.tcl`` replaces each flop by its scan
 twin (``DFFHQNx1`` by ``SDFHx1``, and so on) under the same name and on the
 same nets, and ties its scan enable to ``scan_en``. The clock gates that
 synthesis inferred have their test enable tied low, and the script moves
-those to ``scan_en`` as well, so that shift opens every gate. In the tile
-it swaps 3,292 flops and moves 571 test enables.
+those to ``scan_en`` as well, so that shift opens every gate. In the
+release 1.0 run it swaps 3,292 flops of the tile and moves 571 test
+enables.
 
 After the first global placement, ``scan_stitch.tcl`` cuts the scan flops by
 x into the two chains of ``TILE_SCAN_CHAINS``, west and east. Each chain
@@ -379,8 +404,8 @@ serpentine bands of 5.4 um, so it starts at ``scan_in`` and ends through a
 buffer at ``scan_out``, both on the pin edge. The scan flops store the
 complement of their scan input, so every chain inverts at each flop. The
 enable reaches its pins through a tree of buffers, each driving at most 24
-pins near it. The chains hold 1,646 flops each, and the enable tree drives
-3,868 pins through 169 buffers in two levels.
+pins near it. In the release 1.0 run the chains hold 1,646 flops each, and
+the enable tree drives 3,868 pins through 169 buffers in two levels.
 
 Power
 ~~~~~
@@ -393,7 +418,8 @@ Power
 * Taps are the kit's, at both ends of every row and at most 25 um apart
   within a row, so every cell lies within 30 um of a tap.
 
-The tile's share of the static drop is 0.5%.
+The tile's share of the static drop is 0.5%. The release 1.0 run gave
+0.21% (1.5 mV) from its M6 pins to its cells.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -437,9 +463,10 @@ rest of the period less the 27 ps of setup uncertainty.
 * Every input has a ``BUFx2_ASAP7_75t_R`` as driver and every output a load
   of 4 fF.
 
-At two lanes the spine is 391.8 um long. In the placed top the worst path
-from the spine into a tile keeps +145.3 ps and the worst path from a tile
-into the spine +142.9 ps, so the budgets hold with margin.
+At two lanes the spine is 391.8 um long. In the release 1.0 run the flat
+timing of the routed block at SS keeps +127.5 ps on the worst path from the
+spine into a tile and +81.0 ps on the worst path from a tile into the
+spine, so the budgets hold with margin.
 
 Placement
 ~~~~~~~~~
@@ -448,7 +475,9 @@ Placement is timing driven at SS (0.63 V, 100 C) with LVT and RVT cells,
 with the scan flops, the clock gates, 5% derates and the setup uncertainty
 in, on ideal clocks and wires estimated from placement.
 
-.. list-table:: Tile placement at two lanes (``make place-tile``, ``make check-floorplan-tile``)
+.. figure-source: build/tile/flow/logs/asap7/smx_tile/base/2_3_floorplan_tapcell.log, 3_3_place_gp.log, 3_4_place_resized.log; build/own-checks/utilization_tile.log; build/tile/flow/reports/asap7/smx_tile/base/3_place_timing.rpt
+
+.. list-table:: Tile placement at two lanes (release 1.0 run, commit ``0d08d06``)
    :header-rows: 1
 
    * - Figure
@@ -465,10 +494,8 @@ in, on ideal clocks and wires estimated from placement.
      - 0
    * - Scan chains
      - 2 chains of 1,646 flops, every scan flop on a chain
-   * - Floorplan check
-     - PASS
 
-The latest paths are the reciprocal's refined product, from
+In the same run the latest paths are the reciprocal's refined product, from
 ``u_tanh.u_reciprocal.s07_newton_product`` into
 ``u_tanh.u_reciprocal.s08_reciprocal_product`` (+15.5 ps in lane 0), the
 rescale value, from ``u_rescale.s16_rescale_power`` into
@@ -478,4 +505,6 @@ rescale value, from ``u_rescale.s16_rescale_power`` into
 ``scripts/check_floorplan.tcl`` holds the placed tile and the flow settings
 to this section: utilization, die aspect, keep-outs, taps, pin sides and
 order, supply pins, layers and scan chains. It fails on a pin moved to the
-top edge (``make check-floorplan-tile-fault``).
+top edge (``make check-floorplan-tile-fault``). The sign-off run does not
+include it. It passed, and its fault case failed as it must, in the CI run
+of commit ``3673c79`` (``runs/README.rst``), which predates the release.

@@ -182,9 +182,12 @@ float64 model of the lane is taken as the reference, each intermediate is
 quantized in turn with all others left in float64, the maximum error
 against the reference is tabulated over the width, and the width is frozen
 where the error stops falling. The study is ``model/word_lengths.py``, and
-its table is in the section below, made by the run that the table names.
-The same script chooses the tanh segments and exits with an error when
-a width or the segments differ from ``model/smx_widths.py``.
+its table is in the section below, made by the run that the section names.
+That section was last written at commit ``1b7b459``, before release 1.0,
+and the model has not changed since. The study runs on the model alone,
+and the release's sign-off run does not repeat it. The same script chooses
+the tanh segments and exits with an error when a width or the segments
+differ from ``model/smx_widths.py``.
 
 .. include:: word_lengths.rst
 
@@ -236,6 +239,11 @@ the west port to the cycle in which that block's first probability is
 presented at the east port, with no stall. The limit is 30 cycles. The
 measured figure is printed by the testbench's sustained workload as
 ``FIGURE latency_cycles``.
+
+.. figure-source: build/signoff/smx_tile/report.json and build/signoff/palmas_smx/report.json, figure bench_latency_cycles
+
+In the release 1.0 run (commit ``0d08d06``) the figure was 23 cycles at
+both levels, the total of the table below.
 
 .. list-table::
    :header-rows: 1
@@ -451,4 +459,9 @@ floorplan and chains are stitched by location after the first global
 placement. ``clk`` and ``pclk`` flops sit on separate chains. Each tile has
 two chains; top chain ``2t + c`` enters through chain ``c`` of tile ``t``
 and then runs through the top's own ``clk`` flops beside that tile, and
-chain 32 holds the ``pclk`` flops. Shift runs at 100 MHz, where any chain length meets timing.
+chain 32 holds the ``pclk`` flops. Shift runs at 100 MHz.
+
+.. figure-source: build/signoff/smx_tile/report.json and build/signoff/palmas_smx/report.json, checks.slack items setup, hold, output_setup and output_hold in shift mode
+
+In the release 1.0 run (commit ``0d08d06``) the sign-off slack check met
+setup and hold in shift mode at SS, TT and FF on both levels.

@@ -212,8 +212,9 @@ project root).
 Scan shift
 ----------
 
-The scan chains are checked on the placed netlist, which the router writes
-from the placed database, by a shift simulation with the kit's cell models.
+The scan chains are checked on a netlist that the router writes from the
+placed database, or from the routed one with ``SCAN_STAGE=6_final`` as in
+the sign-off run, by a shift simulation with the kit's cell models.
 ``tests/scan/scan_chains.py`` first traces every chain from ``scan_out[c]``
 back to ``scan_in[c]`` through the scan flops (``QN`` to ``SI``), buffers
 and inverters, and at the top through chain ``c`` of a tile instance as a
@@ -242,7 +243,14 @@ less gated branch, and the delay keeps the shift independent of the order
 in which the simulator takes those events. The cells run without their
 specify blocks.
 
-.. list-table::
+The same bench serves the top, with the top's netlist and the tile's
+netlist together. The trace then needs every ``clk`` chain to run through
+the top's own ``clk`` flops and one tile chain, and the ``pclk`` flops on
+chain 32 alone.
+
+.. figure-source: build/checks/scan-tile-6_final/sim.log and build/checks/scan-top-6_final/sim.log, lines "chain" and "SCAN PASS"
+
+.. list-table:: Scan shift of the routed netlists (release 1.0 run, commit ``0d08d06``)
    :header-rows: 1
 
    * - Level
@@ -251,25 +259,24 @@ specify blocks.
      - Inversions
      - Shifts
      - Result
-   * - ``smx_tile`` (placed)
+   * - ``smx_tile``
      - 2
      - 1,646 and 1,646
      - even
      - 3,316
      - every output as expected, none unknown
+   * - ``palmas_smx``
+     - 33
+     - 1,847 (29 chains), 1,848 (3 chains), 185 (chain 32, ``pclk``)
+     - odd, even in the 3 chains of 1,848
+     - 3,720
+     - every output as expected, none unknown
 
 ``make scan-shift-tile-fault`` gives flop 100 of chain 0 the scan input of
 flop 99, so that flop 99 drops out of the chain. The trace of that netlist
 finds one scan flop on no chain, and its shift against the chain file of the
-intact netlist fails::
-
-  chain 0: 1646 flops, 1646 inversions (even), the single one came out after 1645 shifts, inverted; 843 of 1671 outputs wrong, 0 unknown
-  SCAN FAIL: 1 of 2 chains do not shift as expected
-
-The same bench serves the top, with the top's placed netlist and the
-tile's netlist together. The trace then needs every ``clk`` chain to run
-through the top's own ``clk`` flops and one tile chain, and the ``pclk``
-flops on chain 32 alone.
+intact netlist ends with ``SCAN FAIL``. CI runs this fault case. The
+sign-off run does not.
 
 Reset in four states
 --------------------
@@ -306,14 +313,14 @@ outputs are checked as below. ``make reset-sim`` runs it.
      - while its ``out_stat_valid`` is high
 
 The framing bits and ``stat_kind`` are loaded with their beat or word and
-are not reset, so they count with the data. The run checks 1,439 ``clk``
-and 124 ``pclk`` cycles.
+are not reset, so they count with the data. In the release 1.0 run
+(commit ``0d08d06``) the simulation checked 1,439 ``clk`` and 124 ``pclk``
+cycles and passed.
 
 ``make reset-sim-fault`` runs a copy of ``smx_status_sync.sv`` without the
-reset of ``pass_count_low``. The read of PASS_COUNT then fails::
-
-  1128.217 ns: unknown APB read of 14: prdata 0000xxxx pslverr 0
-  RESET FAIL: 1 unknown outputs
+reset of ``pass_count_low``. The read of PASS_COUNT then returns unknown
+bits, and the run ends with ``RESET FAIL``. CI runs this fault case. The
+sign-off run does not.
 
 The check sees only outputs. A register whose unknown value stays inside
 while the streams are idle passes it. The east stage's FIFO level is such a
@@ -341,8 +348,10 @@ Not covered
   interpolated ``2^f`` of a rescale factor is at least 1.0, so the FP32
   packing never sees a sum below 1.0 and the BF16 rounding of ``r`` always
   finds its leading one at bit 13. Bit 2 of the rescale product changes the
-  rounded power at only eight rises, and the BF16 factor at none. Five
-  mutants of the tile sit in this logic and survive. The branches that no
+  rounded power at only eight rises, and the BF16 factor at none (the
+  analysis of the survivors in ``runs/tile_mutants.rst``, which predates
+  the release). In the release 1.0 run (commit ``0d08d06``) five of the
+  tile's 30 mutants sit in this logic and survive. The branches that no
   input reaches are excluded from coverage in the sign-off configurations,
   each with its reason.
 * LANES = 1. The case files are made for the package's LANES, which is 2,
