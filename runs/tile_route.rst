@@ -21,8 +21,10 @@ Settings
   so that the port budgets count from the mean arrival, and the scan enable
   is left free so that shift paths get hold repair too.
 - Hold margin 10 ps, setup margin 0. Detailed routing starts only from a
-  global route without overflow whose worst setup slack at SS is above
-  -18 ps (2% of the period). The technology LEF has no antenna rules.
+  global route whose worst setup slack at SS is above -18 ps (2% of the
+  period). The gate does not judge overflow; the router's log gives it, and
+  the tile's global routes have shown none. The technology LEF has no
+  antenna rules.
 
 Results
 -------
