@@ -1,0 +1,372 @@
+# LEAKAGE RECOVERY BY THRESHOLD-VOLTAGE SWAP
+# An ECO on a routed database: LVT logic cells become their RVT twins, which
+# have the same footprint, pins and pin shapes, wherever timing allows. No
+# cell moves and no wire changes, so the routed database's extracted
+# parasitics stay valid. The pin capacitance of each twin comes from its
+# Liberty: the timer reads wire parasitics from the SPEF and pin loads from
+# the library cell that each instance has at the moment it is timed, so a
+# swap re-times the driving cell with the twin's input capacitance.
+#
+# Every mode and corner of the sign-off is loaded at once, one scene each
+# (the modes' SDCs, with the SDC's own derates and uncertainty, at the slow
+# and the fast corner), and a pin's slack is the worst over all scenes.
+#
+# Environment:
+#   ECO_DB          routed database to start from
+#   ECO_SPEF        its extracted parasitics
+#   ECO_MODES       mode names, each with ECO_SDC_<mode>
+#   ECO_LIBS_SLOW   Liberty files of the slow corner (macros' views too)
+#   ECO_LIBS_FAST   Liberty files of the fast corner
+#   ECO_KEEP        optional glob patterns of instances never swapped
+#   ECO_ENDPOINTS   optional folder: write every endpoint's slack (setup at
+#                   the slow corner, hold at the fast one, functional mode)
+#                   there and stop before any swap, for the guard bands
+#   ECO_OUT_DB      database written after the swap
+#   ECO_SWAPS       list of the swaps written: instance, old and new cell
+#   ECO_REPORT      summary for the run record
+
+proc stop {text} {
+  puts "FAIL  $text"
+  puts "Vt swap: FAIL"
+  exit 1
+}
+
+set required {ECO_DB ECO_SPEF ECO_MODES ECO_LIBS_SLOW ECO_LIBS_FAST}
+if {![info exists ::env(ECO_ENDPOINTS)] || $::env(ECO_ENDPOINTS) eq ""} {
+  lappend required ECO_OUT_DB ECO_SWAPS ECO_REPORT
+}
+foreach name $required {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    stop "$name is not set"
+  }
+}
+
+# GUARD BANDS
+# The sign-off extracts the parasitics afresh and times each mode and
+# corner in a session of its own, so its slack differs from this timer's,
+# endpoint by endpoint. On release 1.0 this session (the release databases,
+# the flow's SPEF, these scenes) and the sign-off's run of the same commit
+# were compared at every endpoint, setup at SS and hold at FF in the
+# functional mode (runs/leakage_recovery.rst). Where this timer read more
+# slack than the sign-off, the most it did, rounded up to a whole ps, is the
+# guard band: a swap may take a path's slack down to it and no further.
+#   smx_tile: the worst setup endpoint read 13.6 here and 20.6 ps at
+#     sign-off; this timer was pessimistic at every endpoint under 200 ps of
+#     setup slack and at most 2.5 ps optimistic on any of the 7,204; at hold
+#     it was at most 10.5 ps optimistic.
+#   palmas_smx (with the tile's Liberty views): at most 21.4 ps optimistic
+#     at setup (an east-stage register with 131 ps of slack; 3.4 ps under
+#     100 ps of slack) and 15.8 ps at hold, over 16,884 endpoints.
+set guard_bands {
+  smx_tile   {setup 3 hold 11}
+  palmas_smx {setup 22 hold 16}
+}
+set keep [expr {[info exists ::env(ECO_KEEP)] ? $::env(ECO_KEEP) : ""}]
+
+# DESIGN AND SCENES
+if {[catch {read_db $::env(ECO_DB)} message]} {
+  stop "reading $::env(ECO_DB): $message"
+}
+set design [[ord::get_db_block] getName]
+if {![dict exists $guard_bands $design]} {
+  stop "no guard band for $design"
+}
+set setup_guard [dict get $guard_bands $design setup]
+set hold_guard [dict get $guard_bands $design hold]
+foreach corner {SLOW FAST} {
+  foreach lib $::env(ECO_LIBS_$corner) {
+    if {![file readable $lib]} {
+      stop "cannot read $lib"
+    }
+    read_liberty $lib
+  }
+}
+set ::clock_tree_built 1
+foreach mode $::env(ECO_MODES) {
+  if {![info exists ::env(ECO_SDC_$mode)]} {
+    stop "ECO_SDC_$mode is not set"
+  }
+  read_sdc -mode $mode $::env(ECO_SDC_$mode)
+}
+read_spef -name extracted $::env(ECO_SPEF)
+foreach mode $::env(ECO_MODES) {
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env(ECO_LIBS_[string toupper $corner]) -spef extracted
+  }
+}
+foreach mode $::env(ECO_MODES) {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
+proc worst {pins side} {
+  set least 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+
+proc scene_slacks {} {
+  set lines {}
+  foreach scene [sta::scenes] {
+    lappend lines [format "%-12s setup %8.1f ps  hold %8.1f ps" [$scene name] \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  return $lines
+}
+
+proc flavor_counts {} {
+  set counts {R 0 L 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || ![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavor]} {
+      continue
+    }
+    dict incr counts $flavor
+  }
+  return [format "RVT %d, LVT %d, SLVT %d" [dict get $counts R] [dict get $counts L] [dict get $counts SL]]
+}
+
+proc electrical {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  return [regexp -all -line {VIOLATED} $text]
+}
+
+# ENDPOINT SLACKS
+# The guard bands below were taken from these reports and the sign-off's.
+if {[info exists ::env(ECO_ENDPOINTS)] && $::env(ECO_ENDPOINTS) ne ""} {
+  file mkdir $::env(ECO_ENDPOINTS)
+  foreach {scene side} {func_slow max func_fast min} {
+    with_output_to_variable text {
+      report_checks -path_delay $side -scenes $scene -format end -group_path_count 10000000 -endpoint_path_count 1
+    }
+    set out [open $::env(ECO_ENDPOINTS)/${scene}_$side.txt w]
+    puts $out $text
+    close $out
+  }
+  puts "Endpoint slacks written to $::env(ECO_ENDPOINTS)"
+  exit 0
+}
+
+# HARDENED BLOCK BOUNDARIES
+# Where the design holds hardened blocks (the top's tiles), the worst slack
+# at their pins, through which every path across a boundary runs.
+set boundary_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend boundary_pins {*}[get_pins -of_objects [get_cells [$inst getName]]]
+  }
+}
+proc boundary_slacks {} {
+  if {![llength $::boundary_pins]} {
+    return {}
+  }
+  return [list [format "block pins   setup %8.1f ps  hold %8.1f ps (%d pins, worst over all scenes)" \
+    [worst $::boundary_pins max] [worst $::boundary_pins min] [llength $::boundary_pins]]]
+}
+
+set before_slacks [concat [scene_slacks] [boundary_slacks]]
+set before_worst {}
+foreach scene [sta::scenes] {
+  foreach side {max min} {
+    dict set before_worst [$scene name] $side [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+  }
+}
+set before_counts [flavor_counts]
+set before_electrical [electrical]
+
+# CANDIDATES
+# LVT cells with an RVT twin in the libraries. Clock gates and latches keep
+# their cells, and so does every cell that drives or buffers a clock net:
+# the tree stays as built. Registers are swapped like logic: the twin's
+# clock pin differs from the LVT one by about 3% (0.462 against 0.448 fF
+# for SDFHx1 at SS), so a swap moves its leaf's arrival by a small fraction
+# of a ps; the check on the design's worst slack below covers that too.
+# Cells that the layout flow marked dont_touch (the port buffers) keep
+# theirs too.
+set db [ord::get_db]
+set candidates {}
+set kept_sequential 0
+set kept_clock 0
+set kept_named 0
+set kept_dont_touch 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    continue
+  }
+  set twin ${base}_ASAP7_75t_R
+  if {[$db findMaster $twin] eq "NULL" || [get_lib_cells -quiet $twin] eq ""} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^(DHL|DLL|ICG)} $master]} {
+    incr kept_sequential
+    continue
+  }
+  if {[$inst isDoNotTouch]} {
+    incr kept_dont_touch
+    continue
+  }
+  set on_clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    # A register's clock pin is a sink of the tree, not a part of it.
+    if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set on_clock 1
+  }
+  if {$on_clock} {
+    incr kept_clock
+    continue
+  }
+  set named 0
+  foreach pattern $keep {
+    if {[string match $pattern $name]} {
+      set named 1
+    }
+  }
+  if {$named} {
+    incr kept_named
+    continue
+  }
+  lappend candidates [list $name $master $twin]
+}
+
+# The pins whose slack a swap can change: the cell's own, through which run
+# all paths that its delay and output slew move, and the drivers of its
+# inputs, whose delay the twin's input capacitance moves.
+proc watched_pins {cell} {
+  set pins [get_pins -of_objects $cell]
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $input]
+    if {$net eq ""} {
+      continue
+    }
+    lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+    lappend pins {*}[get_ports -quiet -of_objects $net]
+  }
+  return $pins
+}
+
+
+# ORDER OF SLACK
+# Each candidate's key is the worst setup slack through it; the cells with
+# the most slack go first, so that the slack of a path goes to its cells in
+# that order.
+set keyed {}
+foreach candidate $candidates {
+  set cell [get_cells [lindex $candidate 0]]
+  lappend keyed [list [worst [get_pins -of_objects $cell] max] {*}$candidate]
+}
+set keyed [lsort -real -decreasing -index 0 $keyed]
+
+# SWAP
+# A swap stands if, over the watched pins, the worst setup slack stays at or
+# above the setup guard band (or is not made worse where it is already below
+# it), and likewise for hold. Otherwise the cell goes back at once.
+set swaps {}
+set refused_setup 0
+set refused_hold 0
+set refused_at {}
+set started [clock milliseconds]
+set design_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set design_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+foreach entry $keyed {
+  lassign $entry key name master twin
+  set cell [get_cells $name]
+  set pins [watched_pins $cell]
+  set setup_before [worst $pins max]
+  set hold_before [worst $pins min]
+  replace_cell $cell $twin
+  set setup_after [worst $pins max]
+  set hold_after [worst $pins min]
+  set setup_ok [expr {$setup_after >= $setup_guard || $setup_after >= $setup_before}]
+  set hold_ok [expr {$hold_after >= $hold_guard || $hold_after >= $hold_before}]
+  if {$setup_ok && $hold_ok} {
+    set design_setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set design_hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set setup_ok [expr {$design_setup_after >= $setup_guard || $design_setup_after >= $design_setup}]
+    set hold_ok [expr {$design_hold_after >= $hold_guard || $design_hold_after >= $design_hold}]
+  }
+  if {$setup_ok && $hold_ok} {
+    lappend swaps [list $name $master $twin]
+    set design_setup $design_setup_after
+    set design_hold $design_hold_after
+  } else {
+    replace_cell $cell $master
+    if {!$setup_ok} {
+      incr refused_setup
+    } else {
+      incr refused_hold
+    }
+    dict lappend refused_at [regsub {x[0-9p]+(f|_)?.*$} $master ""] $name
+  }
+}
+set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+
+# CHECKS AFTER THE SWAP
+# Every scene's worst slack must meet its guard band or be no worse than at
+# the start, and no slew, capacitance or fanout limit may be newly broken.
+set after_slacks [concat [scene_slacks] [boundary_slacks]]
+set after_counts [flavor_counts]
+set after_electrical [electrical]
+set failures {}
+foreach scene [sta::scenes] {
+  foreach {side guard} [list max $setup_guard min $hold_guard] {
+    set slack [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+    set before [dict get $before_worst [$scene name] $side]
+    if {$slack < $guard && $slack < $before - 0.05} {
+      lappend failures [format "%s %s slack %.1f ps is under the guard band of %s ps and below its %.1f ps at the start" \
+        [$scene name] [dict get {max setup min hold} $side] $slack $guard $before]
+    }
+  }
+}
+if {$after_electrical > $before_electrical} {
+  lappend failures "electrical violations rose from $before_electrical to $after_electrical"
+}
+
+# OUTPUTS
+set out [open $::env(ECO_SWAPS) w]
+foreach swap $swaps {
+  puts $out [join $swap " "]
+}
+close $out
+write_db $::env(ECO_OUT_DB)
+
+set report [open $::env(ECO_REPORT) w]
+foreach channel [list stdout $report] {
+  puts $channel "Vt swap on $::env(ECO_DB)"
+  puts $channel "guard bands: setup $setup_guard ps, hold $hold_guard ps"
+  puts $channel "candidates: [llength $candidates] LVT logic cells; kept: $kept_sequential clock gates and latches, $kept_clock on clock nets, $kept_dont_touch dont_touch, $kept_named named"
+  puts $channel [format "swapped: %d; refused for setup %d, for hold %d; %.1f s" [llength $swaps] $refused_setup $refused_hold $seconds]
+  puts $channel "cells before: $before_counts"
+  puts $channel "cells after:  $after_counts"
+  puts $channel "electrical violations: before $before_electrical, after $after_electrical"
+  puts $channel "worst slack before:"
+  foreach line $before_slacks { puts $channel "  $line" }
+  puts $channel "worst slack after:"
+  foreach line $after_slacks { puts $channel "  $line" }
+  puts $channel "refused, by cell type:"
+  dict for {type names} $refused_at {
+    puts $channel [format "  %-12s %d" $type [llength $names]]
+  }
+}
+close $report
+
+if {[llength $failures]} {
+  foreach failure $failures { puts "FAIL  $failure" }
+  puts "Vt swap: FAIL"
+  exit 1
+}
+puts "Vt swap: PASS"
