@@ -258,25 +258,29 @@ ci-faults: slice-report-tile-fault check-floorplan-tile-fault scan-shift-tile-fa
   flat-timing-ss-fault vt-share-fault utilization-fault equiv-top-fault
 
 # FULL SIGN-OFF
-# Both levels to GDS, the top on the routed tile's views, then the sign-off
-# command on each level and the checks of our own on the routed design.
-# Every step runs, and the target fails at the end if any of them failed.
-# SIGNOFF_RECORD=--record writes the figures into runs/signoff.csv.
+# Both levels to GDS as release 1.0, the top on the routed tile's views;
+# then the leakage ECO of each level (release 1.1), the sign-off command on
+# the ECO's configurations, the checks of our own on the swapped layouts,
+# and release 1.1's hand-off. Every step runs, and the target fails at the
+# end if any of them failed. SIGNOFF_RECORD=--record writes the figures
+# into runs/signoff.csv. Release 1.0's configurations (signoff/smx_tile.toml,
+# signoff/palmas_smx.toml) run on the same build afterwards.
 # The utilization targets are those of the start, so that check reads the
 # placed databases.
-OWN_ROUTED_CHECKS = flat-timing-ss flat-timing-ff power-ratio vt-share
+OWN_ROUTED_CHECKS = flat-timing-ss flat-timing-ff power-ratio vt-share leakage-ratio
 SIGNOFF_STEPS = \
   "tile layout:$(MAKE) --no-print-directory finish-tile slice-report-tile slice-report-tile-routed tile-picture-final" \
   "top layout:$(MAKE) --no-print-directory equiv-top top-finish top-gds-dedupe-fault top-picture-final TILE_STAGE=6_final" \
-  "tile sign-off:signoff run signoff/smx_tile.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
-  "top sign-off:signoff run signoff/palmas_smx.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
-  "scan shift:$(MAKE) --no-print-directory scan-shift-tile scan-shift-top SCAN_STAGE=6_final" \
+  "leakage ECO:$(MAKE) --no-print-directory eco slice-report-tile-leakage" \
+  "tile sign-off:signoff run signoff/smx_tile_leakage.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
+  "top sign-off:signoff run signoff/palmas_smx_leakage.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
+  "scan shift:$(MAKE) --no-print-directory scan-shift-tile scan-shift-top SCAN_STAGE=6_final SCAN_VARIANT=leakage" \
   "reset simulation:$(MAKE) --no-print-directory reset-sim" \
-  "own checks:$(MAKE) --no-print-directory $(OWN_ROUTED_CHECKS) OWN_STAGE=routed" \
-  "own checks' faults:$(MAKE) --no-print-directory $(addsuffix -fault,$(OWN_ROUTED_CHECKS)) OWN_STAGE=routed" \
+  "own checks:$(MAKE) --no-print-directory $(OWN_ROUTED_CHECKS) OWN_STAGE=leakage" \
+  "own checks' faults:$(MAKE) --no-print-directory $(addsuffix -fault,$(OWN_ROUTED_CHECKS)) OWN_STAGE=leakage" \
   "utilization:$(MAKE) --no-print-directory utilization utilization-fault" \
-  "hand-off:$(MAKE) --no-print-directory handoff" \
-  "hand-off fault:$(MAKE) --no-print-directory handoff-fault"
+  "hand-off:$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)" \
+  "hand-off fault:$(MAKE) --no-print-directory handoff-fault $(ECO_HANDOFF)"
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -288,6 +292,7 @@ signoff:
 FORCE:
 
 -include flow/palmas_smx/top.mk
+-include flow/eco/eco.mk
 -include tools/checks.mk
 -include tools/own_checks.mk
 -include tools/handoff.mk

@@ -1,0 +1,113 @@
+# LEAKAGE RECOVERY (release 1.1)
+# A threshold-voltage swap on each level's routed database, run as a stage
+# after that level's final stage: the tile first, its views from the result,
+# then the top on those views. Release 1.0's stages and databases stay as
+# they are; the ECO's results are the stock flow's variant 'leakage' beside
+# them, whose final report extracts, times and streams the swapped layout.
+# Include after flow/palmas_smx/top.mk.
+ECO_VARIANT = leakage
+TILE_ECO_RESULTS = $(TILE_BUILD)/flow/results/asap7/smx_tile/$(ECO_VARIANT)
+TILE_ECO_REPORTS = $(TILE_BUILD)/flow/reports/asap7/smx_tile/$(ECO_VARIANT)
+TILE_ECO_VIEWS = $(TOP_BUILD)/tile-views-$(ECO_VARIANT)
+TOP_ECO_RESULTS = $(TOP_BUILD)/orfs/results/asap7/palmas_smx/$(ECO_VARIANT)
+TOP_ECO_REPORTS = $(TOP_BUILD)/orfs/reports/asap7/palmas_smx/$(ECO_VARIANT)
+ECO_SCRIPT = flow/eco/vt_swap.tcl
+TILE_SHIFT_SDC = constraints/smx_tile_shift.sdc
+
+# eco_variant_clean(flow work folder, design): the variant's old results go first.
+eco_variant_clean = rm -rf $(foreach kind,results logs reports objects,$(1)/$(kind)/asap7/$(2)/$(ECO_VARIANT))
+
+# eco_swap(database, spef, func sdc, shift sdc, slow libraries, fast libraries, variant results)
+# The swapped database is the variant's 6_1_fill.odb, where its final report starts.
+eco_swap = $(call eco_swap_run,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5)),$(strip $(6)),$(strip $(7)))
+eco_swap_run = mkdir -p $(7) && env ECO_DB=$(1) ECO_SPEF=$(2) ECO_MODES="func shift" ECO_SDC_func=$(abspath $(3)) \
+  ECO_SDC_shift=$(abspath $(4)) ECO_LIBS_SLOW="$(5)" ECO_LIBS_FAST="$(6)" ECO_OUT_DB=$(7)/6_1_fill.odb \
+  ECO_SWAPS=$(7)/vt_swaps.txt ECO_REPORT=$(7)/vt_swap.rpt \
+  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(CURDIR)/$(ECO_SCRIPT) > $(7)/vt_swap.log 2>&1 \
+  || { grep -E '^(FAIL|Error|\[ERROR)' $(7)/vt_swap.log; exit 1; }; \
+  sed -n '/^guard/,/^refused/p' $(7)/vt_swap.rpt
+
+# eco_endpoints(database, spef, func sdc, shift sdc, slow libraries, fast libraries, folder)
+eco_endpoints = mkdir -p $(strip $(7)) && env ECO_DB=$(strip $(1)) ECO_SPEF=$(strip $(2)) ECO_MODES="func shift" \
+  ECO_SDC_func=$(abspath $(3)) ECO_SDC_shift=$(abspath $(strip $(4))) ECO_LIBS_SLOW="$(strip $(5))" \
+  ECO_LIBS_FAST="$(strip $(6))" ECO_ENDPOINTS=$(strip $(7)) \
+  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(CURDIR)/$(ECO_SCRIPT) > $(strip $(7))/endpoints.log 2>&1 \
+  || { tail -5 $(strip $(7))/endpoints.log; exit 1; }
+
+.PHONY: eco-tile eco-tile-views eco-top eco
+
+# TILE
+$(STAMPS)/eco.sum: $(STAMPS)/finish.done FORCE
+	$(call stamp,eco,$(STAMPS)/finish.sum $(ECO_SCRIPT) $(FUNC_SDC) $(TILE_SHIFT_SDC))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	$(call eco_variant_clean,$(TILE_BUILD)/flow,smx_tile)
+	$(call eco_swap,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(FUNC_SDC),$(TILE_SHIFT_SDC),\
+	  $(call top_corner_libs,SS,LVT RVT),$(call top_corner_libs,FF,LVT RVT),$(TILE_ECO_RESULTS))
+	cp $(RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
+	$(call flow_run,TILE_BACKEND=1 FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(BACKEND_THREADS) do-6_report do-gds)
+	grep -E '^(slow|fast|cells)' $(TILE_ECO_REPORTS)/6_final_timing.rpt
+	touch $@
+
+eco-tile: $(STAMPS)/eco.done
+
+# TILE VIEWS
+# Written from the swapped tile as release 1.0's are from the routed one,
+# one corner to a session.
+eco-tile-views: eco-tile
+	$(MAKE) --no-print-directory top-views $(TILE_ECO_VIEWS)/smx_tile.gds TILE_STAGE=6_final \
+	  TILE_RESULTS=$(TILE_ECO_RESULTS) TILE_VIEWS=$(TILE_ECO_VIEWS)
+
+# TOP
+# The top's swap times the spine with the swapped tile's views.
+$(TOP_STAMPS)/eco.sum: FORCE
+	$(call top_stamp,eco,$(ECO_SCRIPT) $(TOP_SDC) $(TOP_SDC_SHIFT) $(TOP_STAMPS)/finish.sum)
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco.sum \
+  $(foreach corner,$(TILE_CORNERS),$(TILE_ECO_VIEWS)/smx_tile_$(corner).lib)
+	$(call eco_variant_clean,$(TOP_BUILD)/orfs,palmas_smx)
+	$(call eco_swap,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
+	  $(TOP_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,LVT RVT) $(TILE_ECO_VIEWS)/smx_tile_ff.lib,\
+	  $(TOP_ECO_RESULTS))
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TILE_ECO_VIEWS)/smx_tile.gds $(TOP_FLOW_DIR)/gds_dedupe.py
+	$(TOP_BACKEND_ORFS) TILE_VIEWS=$(TILE_ECO_VIEWS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(call top_gds_dedupe,$@) || { rm -f $@; exit 1; }
+	grep -E '^(slow|fast|cells)' $(TOP_ECO_REPORTS)/6_final_timing.rpt
+
+eco-top: eco-tile-views
+	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds TILE_STAGE=6_final
+
+eco: eco-top
+
+# SLICES ON THE SWAPPED TILE
+slice-report-tile-leakage: $(STAMPS)/eco.done
+	$(call pnr_script,flow/scripts/slice_report.tcl,$(TILE_BUILD)/slice_report_leakage.log,\
+	  DATABASE=$(TILE_ECO_RESULTS)/6_final.odb $(SLICE_SETTINGS)) || { cat $(TILE_BUILD)/slice_report_leakage.log; exit 1; }
+	sed -n '/^lane/,$$p' $(TILE_BUILD)/slice_report_leakage.log
+
+# RELEASE 1.1 HAND-OFF
+# make handoff with these settings writes the swapped layouts' views.
+ECO_HANDOFF = HANDOFF_RELEASE=1.1 HANDOFF_VARIANT=$(ECO_VARIANT) HANDOFF_TILE_RESULTS=$(TILE_ECO_RESULTS) \
+  HANDOFF_TOP_RESULTS=$(TOP_ECO_RESULTS) HANDOFF_TILE_VIEWS=$(TILE_ECO_VIEWS) \
+  HANDOFF_SLICE_ROUTED_LOG=$(TILE_BUILD)/slice_report_leakage.log HANDOFF_SLICE_ROUTED_TARGET=slice-report-tile-leakage \
+  HANDOFF_POWER_TARGET='power-ratio OWN_STAGE=leakage' OWN_STAGE=leakage
+
+.PHONY: slice-report-tile-leakage
+
+# GUARD BANDS
+# The comparison that set the guard bands in the swap script: this timer's
+# endpoint slacks on release 1.0's routed databases against a sign-off run
+# of release 1.0's configurations (signoff run signoff/NAME.toml, after the
+# layouts are built).
+eco-guard-bands:
+	$(call eco_endpoints,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(FUNC_SDC),$(TILE_SHIFT_SDC),\
+	  $(call top_corner_libs,SS,LVT RVT),$(call top_corner_libs,FF,LVT RVT),$(TILE_BUILD)/guard-band)
+	python3 scripts/guard_band.py $(TILE_BUILD)/guard-band build/signoff/smx_tile/timing
+	$(call eco_endpoints,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
+	  $(TOP_LIBS_SS) $(TILE_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,LVT RVT) $(TILE_VIEWS)/smx_tile_ff.lib,\
+	  $(TOP_BUILD)/guard-band)
+	python3 scripts/guard_band.py $(TOP_BUILD)/guard-band build/signoff/palmas_smx/timing
+
+.PHONY: eco-guard-bands
