@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--rc-rules", required=True, help="the platform's extraction rules")
     parser.add_argument("--input", action="append", default=[], metavar="NAME=PATH",
                         help="a folder that the views were written from")
+    parser.add_argument("--release", required=True, help="the release whose views these are")
+    parser.add_argument("--variant", default="base", help="the flow variant that the views were written from")
     parser.add_argument("--exceptions-left-out", action="append", default=[], metavar="LEVEL",
                         help="a level whose timing models were written without some of its SDC's exceptions")
     args = parser.parse_args()
@@ -86,7 +88,7 @@ def main():
     changed = [line[3:] for line in git("status", "--porcelain").splitlines() if line.strip()]
 
     lines = [
-        "Palmas-SMX hand-off",
+        f"Palmas-SMX hand-off, release {args.release}",
         "",
         f"Commit: {commit}",
     ]
@@ -109,6 +111,14 @@ def main():
         "  from the SDC without its set_driving_cell lines, with the routed SPEF, propagated clocks",
         "  and no source latency. The top's views load the tile's view of the same corner.",
         "* LEF: write_abstract_lef on the routed database, in the SS session.",
+    ]
+    if args.variant == "leakage":
+        lines += [
+            "* Release 1.1 is release 1.0's routed layout after the leakage ECO: LVT cells swapped for",
+            "  their RVT twins of the same footprint where timing allowed (flow/eco/vt_swap.tcl). No cell",
+            "  moved and no wire changed; the views below are written from the swapped databases.",
+        ]
+    lines += [
         "* Netlist: the flow's final netlist (6_final.v).",
         f"* SPEF: the flow's extraction of the routed database (6_final.spef). The platform's rules",
         f"  ({args.rc_rules}) hold one RC corner, so the SS and FF files are the same",
