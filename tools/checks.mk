@@ -31,10 +31,14 @@ scan_files = { echo $(2)/scan_shift_dut.sv; echo tests/scan/scan_shift_tb.sv; pr
 scan_sim = $(call sim_run,$(1)/files.f,scan_shift_tb,$(1)/sim.log,-I$(1) -nospecify)
 
 # The chains are read from the placed databases, or from the routed ones
-# with SCAN_STAGE=6_final.
+# with SCAN_STAGE=6_final, and from the leakage ECO's with SCAN_STAGE=6_final
+# SCAN_VARIANT=leakage.
 SCAN_STAGE ?= 3_place
-SCAN_TILE_DONE = $(STAMPS)/$(if $(filter 6_final,$(SCAN_STAGE)),finish,place).done
-SCAN_TILE = $(CHECKS_BUILD)/scan-tile-$(SCAN_STAGE)
+SCAN_VARIANT ?= base
+SCAN_TILE_RESULTS = $(TILE_BUILD)/flow/results/asap7/smx_tile/$(SCAN_VARIANT)
+SCAN_TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/palmas_smx/$(SCAN_VARIANT)
+SCAN_TILE_DONE = $(STAMPS)/$(if $(filter leakage,$(SCAN_VARIANT)),eco,$(if $(filter 6_final,$(SCAN_STAGE)),finish,place)).done
+SCAN_TILE = $(CHECKS_BUILD)/scan-tile-$(SCAN_STAGE)$(if $(filter leakage,$(SCAN_VARIANT)),-leakage)
 SCAN_TILE_NETLIST = $(SCAN_TILE)/smx_tile.v
 SCAN_TILE_CHAINS = $(shell sed -n 's/.*TILE_SCAN_CHAINS *= *\([0-9]*\).*/\1/p' $(RTL_DIR)/smx_pkg.sv)
 SCAN_TOP_CHAINS = $(shell sed -n 's/.*TILES *= *\([0-9]*\).*/\1/p' $(RTL_DIR)/smx_pkg.sv | head -1)
@@ -44,7 +48,7 @@ $(SCAN_TILE_NETLIST): private THREADS = $(CHECK_THREADS)
 $(SCAN_TILE_NETLIST): $(SCAN_TILE_DONE)
 	mkdir -p $(SCAN_TILE)
 	$(call pnr_script,flow/smx_tile/write_netlist.tcl,$(SCAN_TILE)/write_netlist.log,\
-	  DATABASE=$(RESULTS)/$(SCAN_STAGE).odb NETLIST=$@ REMOVE_PORTS=none)
+	  DATABASE=$(SCAN_TILE_RESULTS)/$(SCAN_STAGE).odb NETLIST=$@ REMOVE_PORTS=none)
 
 scan-shift-tile: $(SCAN_TILE_NETLIST) $(GATE_MODELS)/models.done
 	$(call scan_trace,$(SCAN_TILE_NETLIST),smx_tile,$(SCAN_TILE_CHAINS),$(SCAN_TILE),--stitch-log $(SCAN_STITCH_LOG))
@@ -75,11 +79,11 @@ scan-shift-tile-fault: $(SCAN_TILE_NETLIST) $(GATE_MODELS)/models.done
 # Chain 2t + c runs through the top's own clk flops and then chain c of
 # tile t; chain 32 holds the pclk flops. The tile's netlist serves every
 # instance.
-SCAN_TOP = $(CHECKS_BUILD)/scan-top-$(SCAN_STAGE)
+SCAN_TOP = $(CHECKS_BUILD)/scan-top-$(SCAN_STAGE)$(if $(filter leakage,$(SCAN_VARIANT)),-leakage)
 SCAN_TOP_NETLIST = $(SCAN_TOP)/palmas_smx.v
 
 $(SCAN_TOP_NETLIST): private THREADS = $(CHECK_THREADS)
-$(SCAN_TOP_NETLIST): $(TOP_RESULTS)/$(SCAN_STAGE).odb
+$(SCAN_TOP_NETLIST): $(SCAN_TOP_RESULTS)/$(SCAN_STAGE).odb
 	mkdir -p $(SCAN_TOP)
 	$(call pnr_script,flow/smx_tile/write_netlist.tcl,$(SCAN_TOP)/write_netlist.log,\
 	  DATABASE=$< NETLIST=$@ REMOVE_PORTS=none)

@@ -6,6 +6,15 @@
 # target rather than starting a layout stage. Include this file after
 # tools/own_checks.mk.
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
+# The release whose views are written: release 1.1's are the leakage ECO's
+# results (make signoff passes these), release 1.0's the routed ones.
+HANDOFF_RELEASE ?= 1.0
+HANDOFF_VARIANT ?= base
+HANDOFF_TILE_RESULTS ?= $(RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TILE_VIEWS ?= $(TILE_VIEWS)
+HANDOFF_SLICE_ROUTED_TARGET ?= slice-report-tile-routed
+HANDOFF_POWER_TARGET ?= power-ratio OWN_STAGE=routed
 HANDOFF_WORK ?= $(HANDOFF_DIR)-work
 HANDOFF_CHECKS = $(HANDOFF_WORK)/checks
 HANDOFF_TILE = $(HANDOFF_DIR)/smx_tile
@@ -42,7 +51,8 @@ handoff:
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --checks $(HANDOFF_CHECKS) \
 	  --built handoff-tile $(HANDOFF_TILE_FILES) --built handoff-top $(HANDOFF_TOP_FILES) \
 	  --built handoff-reports $(HANDOFF_REPORTS) --rc-rules $(HANDOFF_RC_RULES) \
-	  --input 'routed tile=$(RESULTS)' --input 'routed top=$(TOP_RESULTS)' --input "top's tile views=$(TILE_VIEWS)" \
+	  --input 'routed tile=$(HANDOFF_TILE_RESULTS)' --input 'routed top=$(HANDOFF_TOP_RESULTS)' \
+	  --input "top's tile views=$(HANDOFF_TILE_VIEWS)" --release $(HANDOFF_RELEASE) --variant $(HANDOFF_VARIANT) \
 	  --input 'placed slice report=$(HANDOFF_SLICE_PLACED_LOG)' \
 	  --input 'routed slice report=$(HANDOFF_SLICE_ROUTED_LOG)' --input 'idle power=$(HANDOFF_POWER_LOG)' \
 	  $$(for level in smx_tile palmas_smx; do \
@@ -59,52 +69,52 @@ handoff_sdc = $(call handoff_run,$(HANDOFF_WORK)/$(notdir $(basename $(strip $(6
 # The views come from the script that writes the top's tile views, so the
 # two can be compared in the read-back.
 handoff_tile_view = $(call handoff_run,$(HANDOFF_WORK)/smx_tile_$(1).log,\
-  env PLATFORM_DIR=$(HANDOFF_PLATFORM) TILE_DB=$(RESULTS)/6_final.odb TILE_VIEW_SDC=$(HANDOFF_WORK)/smx_tile_view.sdc \
+  env PLATFORM_DIR=$(HANDOFF_PLATFORM) TILE_DB=$(HANDOFF_TILE_RESULTS)/6_final.odb TILE_VIEW_SDC=$(HANDOFF_WORK)/smx_tile_view.sdc \
   TILE_VIEW_LIBS="$(call handoff_libs,$(1))" TILE_VIEW_CORNER=$(1) TILE_VIEW_LIB=$(HANDOFF_TILE)/smx_tile_$(1).lib \
-  TILE_VIEW_LEF=$(HANDOFF_TILE)/smx_tile.lef TILE_SPEF=$(RESULTS)/6_final.spef \
+  TILE_VIEW_LEF=$(HANDOFF_TILE)/smx_tile.lef TILE_SPEF=$(HANDOFF_TILE_RESULTS)/6_final.spef \
   $(PNR_EXE) -threads $(THREADS) -exit $(TOP_FLOW_DIR)/tile_views.tcl)
 
 handoff-tile:
-	$(call handoff_need,$(addprefix $(RESULTS)/6_final,.odb .spef .v .gds))
+	$(call handoff_need,$(addprefix $(HANDOFF_TILE_RESULTS)/6_final,.odb .spef .v .gds))
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_WORK)
 	grep -v set_driving_cell $(TILE_SDC) > $(HANDOFF_WORK)/smx_tile_view.sdc
 	$(call handoff_tile_view,ss)
 	$(call handoff_tile_view,ff)
-	$(call handoff_sdc,$(RESULTS)/6_final.odb,$(call handoff_libs,ss),$(call handoff_libs,ff),\
-	  $(RESULTS)/6_final.spef,$(TILE_SDC),$(HANDOFF_TILE)/smx_tile_func.sdc)
-	$(call handoff_sdc,$(RESULTS)/6_final.odb,$(call handoff_libs,ss),$(call handoff_libs,ff),\
-	  $(RESULTS)/6_final.spef,$(HANDOFF_TILE_SHIFT_SDC),$(HANDOFF_TILE)/smx_tile_shift.sdc)
-	cp $(RESULTS)/6_final.gds $(HANDOFF_TILE)/smx_tile.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF_TILE)/smx_tile.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF_TILE)/smx_tile_ss.spef
-	cp $(RESULTS)/6_final.spef $(HANDOFF_TILE)/smx_tile_ff.spef
+	$(call handoff_sdc,$(HANDOFF_TILE_RESULTS)/6_final.odb,$(call handoff_libs,ss),$(call handoff_libs,ff),\
+	  $(HANDOFF_TILE_RESULTS)/6_final.spef,$(TILE_SDC),$(HANDOFF_TILE)/smx_tile_func.sdc)
+	$(call handoff_sdc,$(HANDOFF_TILE_RESULTS)/6_final.odb,$(call handoff_libs,ss),$(call handoff_libs,ff),\
+	  $(HANDOFF_TILE_RESULTS)/6_final.spef,$(HANDOFF_TILE_SHIFT_SDC),$(HANDOFF_TILE)/smx_tile_shift.sdc)
+	cp $(HANDOFF_TILE_RESULTS)/6_final.gds $(HANDOFF_TILE)/smx_tile.gds
+	cp $(HANDOFF_TILE_RESULTS)/6_final.v $(HANDOFF_TILE)/smx_tile.v
+	cp $(HANDOFF_TILE_RESULTS)/6_final.spef $(HANDOFF_TILE)/smx_tile_ss.spef
+	cp $(HANDOFF_TILE_RESULTS)/6_final.spef $(HANDOFF_TILE)/smx_tile_ff.spef
 
 # TOP
 # The top's views are written on the tile views that its layout used,
 # which must come from the routed tile.
 handoff_top_view = $(call handoff_run,$(HANDOFF_WORK)/palmas_smx_$(1).log,\
-  env VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_LIBS="$(call handoff_libs,$(1)) $(TILE_VIEWS)/smx_tile_$(1).lib" \
-  VIEW_SDC=$(HANDOFF_WORK)/palmas_smx_view.sdc VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_CORNER=$(1) \
+  env VIEW_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb VIEW_LIBS="$(call handoff_libs,$(1)) $(HANDOFF_TILE_VIEWS)/smx_tile_$(1).lib" \
+  VIEW_SDC=$(HANDOFF_WORK)/palmas_smx_view.sdc VIEW_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef VIEW_CORNER=$(1) \
   VIEW_LIB=$(HANDOFF_TOP)/palmas_smx_$(1).lib VIEW_LEF=$(2) \
   $(PNR_EXE) -no_init -threads $(THREADS) -exit $(HANDOFF_FLOW)/top_views.tcl)
 
 handoff-top:
-	$(call handoff_need,$(addprefix $(TOP_RESULTS)/6_final,.odb .spef .v .gds) \
-	  $(TILE_VIEWS)/smx_tile_ss.lib $(TILE_VIEWS)/smx_tile_ff.lib $(TILE_VIEWS)/source.txt)
-	grep -q '/6_final\.odb ' $(TILE_VIEWS)/source.txt \
-	  || { echo "hand-off: the tile views in $(TILE_VIEWS) are not from the routed tile"; exit 1; }
+	$(call handoff_need,$(addprefix $(HANDOFF_TOP_RESULTS)/6_final,.odb .spef .v .gds) \
+	  $(HANDOFF_TILE_VIEWS)/smx_tile_ss.lib $(HANDOFF_TILE_VIEWS)/smx_tile_ff.lib $(HANDOFF_TILE_VIEWS)/source.txt)
+	grep -q '/6_final\.odb ' $(HANDOFF_TILE_VIEWS)/source.txt \
+	  || { echo "hand-off: the tile views in $(HANDOFF_TILE_VIEWS) are not from the routed tile"; exit 1; }
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)
 	grep -v set_driving_cell $(TOP_SDC) > $(HANDOFF_WORK)/palmas_smx_view.sdc
 	$(call handoff_top_view,ss,$(HANDOFF_TOP)/palmas_smx.lef)
 	$(call handoff_top_view,ff,)
-	$(call handoff_sdc,$(TOP_RESULTS)/6_final.odb,$(call handoff_libs,ss) $(TILE_VIEWS)/smx_tile_ss.lib,\
-	  $(call handoff_libs,ff) $(TILE_VIEWS)/smx_tile_ff.lib,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(HANDOFF_TOP)/palmas_smx_func.sdc)
-	$(call handoff_sdc,$(TOP_RESULTS)/6_final.odb,$(call handoff_libs,ss) $(TILE_VIEWS)/smx_tile_ss.lib,\
-	  $(call handoff_libs,ff) $(TILE_VIEWS)/smx_tile_ff.lib,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC_SHIFT),$(HANDOFF_TOP)/palmas_smx_shift.sdc)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_TOP)/palmas_smx.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_TOP)/palmas_smx.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_TOP)/palmas_smx_ss.spef
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_TOP)/palmas_smx_ff.spef
+	$(call handoff_sdc,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(call handoff_libs,ss) $(HANDOFF_TILE_VIEWS)/smx_tile_ss.lib,\
+	  $(call handoff_libs,ff) $(HANDOFF_TILE_VIEWS)/smx_tile_ff.lib,$(HANDOFF_TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(HANDOFF_TOP)/palmas_smx_func.sdc)
+	$(call handoff_sdc,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(call handoff_libs,ss) $(HANDOFF_TILE_VIEWS)/smx_tile_ss.lib,\
+	  $(call handoff_libs,ff) $(HANDOFF_TILE_VIEWS)/smx_tile_ff.lib,$(HANDOFF_TOP_RESULTS)/6_final.spef,$(TOP_SDC_SHIFT),$(HANDOFF_TOP)/palmas_smx_shift.sdc)
+	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_TOP)/palmas_smx.gds
+	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF_TOP)/palmas_smx.v
+	cp $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF_TOP)/palmas_smx_ss.spef
+	cp $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF_TOP)/palmas_smx_ff.spef
 
 # REPORTS
 # Each report is copied from the log of its own target, which must have
@@ -120,13 +130,13 @@ handoff-reports:
 	python3 scripts/handoff_report.py --log $(HANDOFF_SLICE_PLACED_LOG) --target slice-report-tile \
 	  --pass-line '^Slice report: PASS' --start '^lane' --database $(RESULTS)/3_place.odb \
 	  --out $(HANDOFF_TILE)/smx_tile_slice_placed.txt --result $(HANDOFF_CHECKS)/reports.txt
-	python3 scripts/handoff_report.py --log $(HANDOFF_SLICE_ROUTED_LOG) --target slice-report-tile-routed \
-	  --pass-line '^Slice report: PASS' --start '^lane' --database $(RESULTS)/6_final.odb \
+	python3 scripts/handoff_report.py --log $(HANDOFF_SLICE_ROUTED_LOG) --target $(HANDOFF_SLICE_ROUTED_TARGET) \
+	  --pass-line '^Slice report: PASS' --start '^lane' --database $(HANDOFF_TILE_RESULTS)/6_final.odb \
 	  --out $(HANDOFF_TILE)/smx_tile_slice_routed.txt --result $(HANDOFF_CHECKS)/reports.txt
-	python3 scripts/handoff_report.py --log $(HANDOFF_POWER_LOG) --target 'power-ratio OWN_STAGE=routed' \
+	python3 scripts/handoff_report.py --log $(HANDOFF_POWER_LOG) --target '$(HANDOFF_POWER_TARGET)' \
 	  --pass-line '^Idle power ratio: PASS' --start '^busy ' \
 	  --sums $(OWN_BUILD)/netlists.sum --sums-of $(HANDOFF_TILE)/smx_tile.v $(HANDOFF_TOP)/palmas_smx.v \
-	  --named '^read .*/smx_tile/base/6_final\.spef ' --named '^read .*/palmas_smx/base/6_final\.spef ' \
+	  --named '^read .*/smx_tile/$(HANDOFF_VARIANT)/6_final\.spef ' --named '^read .*/palmas_smx/$(HANDOFF_VARIANT)/6_final\.spef ' \
 	  --out $(HANDOFF_TOP)/palmas_smx_idle_power.txt --result $(HANDOFF_CHECKS)/reports.txt
 
 # READ-BACK
@@ -146,7 +156,7 @@ handoff_views = $(call handoff_run,$(HANDOFF_WORK)/read_back_$(1)_views.log,\
 
 handoff-views-smx_tile:
 	mkdir -p $(HANDOFF_CHECKS) && rm -f $(HANDOFF_CHECKS)/smx_tile_views.txt
-	$(call handoff_views,smx_tile,$(HANDOFF_TILE),$(TILE_VIEWS)/smx_tile_ss.lib,$(TILE_VIEWS)/smx_tile_ff.lib)
+	$(call handoff_views,smx_tile,$(HANDOFF_TILE),$(HANDOFF_TILE_VIEWS)/smx_tile_ss.lib,$(HANDOFF_TILE_VIEWS)/smx_tile_ff.lib)
 
 handoff-views-palmas_smx:
 	mkdir -p $(HANDOFF_CHECKS) && rm -f $(HANDOFF_CHECKS)/palmas_smx_views.txt

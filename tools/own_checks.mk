@@ -6,14 +6,23 @@
 # with propagated clocks. Every input can also be given by name.
 # Include this file after flow/palmas_smx/top.mk, or run it beside the
 # Makefile: make -f Makefile -f tools/own_checks.mk TARGET
-OWN_BUILD ?= $(CURDIR)/build/own-checks
+OWN_BUILD ?= $(CURDIR)/build/own-checks$(if $(filter leakage,$(OWN_STAGE)),-leakage)
 OWN_THREADS ?= 3
 OWN_STAGE ?= placed
 OWN_SDC ?= $(CURDIR)/constraints/palmas_smx_func.sdc
 OWN_PLATFORM = $(FLOW_HOME)/platforms/asap7
 own_libs = $(call top_corner_libs,$(1),LVT RVT SLVT)
 
-ifeq ($(OWN_STAGE),routed)
+ifeq ($(OWN_STAGE),leakage)
+OWN_TILE_DB ?= $(TILE_ECO_RESULTS)/6_final.odb
+OWN_TOP_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
+OWN_TILE_NETLIST ?= $(TILE_ECO_RESULTS)/6_final.v
+OWN_TILE_SPEF ?= $(TILE_ECO_RESULTS)/6_final.spef
+OWN_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
+OWN_TOP_SPEF ?= $(TOP_ECO_RESULTS)/6_final.spef
+OWN_PROPAGATED ?= 1
+OWN_PREPARE =
+else ifeq ($(OWN_STAGE),routed)
 OWN_TILE_DB ?= $(RESULTS)/6_final.odb
 OWN_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 OWN_TILE_NETLIST ?= $(RESULTS)/6_final.v
@@ -110,6 +119,33 @@ power-ratio-fault: $(POWER_VCD)
 	! $(call own_power_ratio,_fault,FAULT=gates_open)
 	grep -E $(OWN_POWER_LINES) $(OWN_BUILD)/power_ratio_fault.log
 	$(call own_fault_seen,$(OWN_BUILD)/power_ratio_fault.log)
+
+# LEAKAGE RECOVERY
+# The leakage of release 1.0's routed layouts and of the leakage ECO's
+# (OWN_STAGE = leakage), at TT and at SS, under the same workload dump: the
+# ECO changes no net, so the dump of either netlist serves both. The fault
+# run compares release 1.0 with itself.
+OWN_LEAKAGE_CORNERS = TT:40 SS:35
+OWN_RELEASE_DESIGN = TILE_NETLIST=$(RESULTS)/6_final.v TILE_SPEF=$(RESULTS)/6_final.spef \
+  TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef SDC=$(OWN_SDC)
+own_leakage = $(call own_run,scripts/leakage.tcl,$(OWN_BUILD)/leakage_$(1)_$(2).log,\
+  LIBERTY="$(call own_libs,$(2))" $(3) VCD=$(POWER_VCD) FIGURES=$(OWN_BUILD)/leakage_$(1)_$(2).txt) \
+  || { grep -E '^(FAIL|Leakage)' $(OWN_BUILD)/leakage_$(1)_$(2).log; exit 1; }
+own_leakage_compare = python3 scripts/leakage_compare.py $(foreach entry,$(OWN_LEAKAGE_CORNERS),\
+  $(entry):$(OWN_BUILD)/leakage_release_$(firstword $(subst :, ,$(entry))).txt:$(OWN_BUILD)/leakage_$(1)_$(firstword $(subst :, ,$(entry))).txt)
+
+.PHONY: leakage-ratio leakage-ratio-fault
+
+leakage-ratio: $(POWER_VCD)
+	$(if $(filter leakage,$(OWN_STAGE)),,$(error leakage-ratio needs OWN_STAGE=leakage))
+	$(foreach entry,$(OWN_LEAKAGE_CORNERS),$(call own_leakage,release,$(firstword $(subst :, ,$(entry))),$(OWN_RELEASE_DESIGN));)
+	$(foreach entry,$(OWN_LEAKAGE_CORNERS),$(call own_leakage,eco,$(firstword $(subst :, ,$(entry))),$(OWN_DESIGN));)
+	$(call own_leakage_compare,eco) > $(OWN_BUILD)/leakage_ratio.log; status=$$?; cat $(OWN_BUILD)/leakage_ratio.log; exit $$status
+
+leakage-ratio-fault: leakage-ratio
+	! $(call own_leakage_compare,release) > $(OWN_BUILD)/leakage_ratio_fault.log
+	grep -E '^(FAIL|Leakage)' $(OWN_BUILD)/leakage_ratio_fault.log
+	$(call own_fault_seen,$(OWN_BUILD)/leakage_ratio_fault.log)
 
 # SLVT SHARE
 # The fault run reads a copy of the tile's netlist with every LVT cell
