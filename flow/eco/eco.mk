@@ -34,11 +34,17 @@ eco_endpoints = mkdir -p $(strip $(7)) && env ECO_DB=$(strip $(1)) ECO_SPEF=$(st
   $(PNR_EXE) -exit -no_init -threads $(THREADS) $(CURDIR)/$(ECO_SCRIPT) > $(strip $(7))/endpoints.log 2>&1 \
   || { tail -5 $(strip $(7))/endpoints.log; exit 1; }
 
+# eco_kept(results, sdc, slow libraries): where the LVT cells stayed, and why
+eco_kept = env DATABASE=$(strip $(1))/6_final.odb SPEF=$(strip $(1))/6_final.spef SDC=$(abspath $(strip $(2))) \
+  LIBERTY="$(strip $(3))" REPORT=$(strip $(1))/lvt_kept.rpt \
+  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(CURDIR)/flow/eco/kept_report.tcl > $(strip $(1))/lvt_kept.log 2>&1 \
+  || { tail -5 $(strip $(1))/lvt_kept.log; exit 1; }; head -8 $(strip $(1))/lvt_kept.rpt
+
 .PHONY: eco-tile eco-tile-views eco-top eco
 
 # TILE
 $(STAMPS)/eco.sum: $(STAMPS)/finish.done FORCE
-	$(call stamp,eco,$(STAMPS)/finish.sum $(ECO_SCRIPT) $(FUNC_SDC) $(TILE_SHIFT_SDC))
+	$(call stamp,eco,$(STAMPS)/finish.sum $(ECO_SCRIPT) flow/eco/kept_report.tcl $(FUNC_SDC) $(TILE_SHIFT_SDC))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	$(call eco_variant_clean,$(TILE_BUILD)/flow,smx_tile)
@@ -47,6 +53,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	cp $(RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
 	$(call flow_run,TILE_BACKEND=1 FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(BACKEND_THREADS) do-6_report do-gds)
 	grep -E '^(slow|fast|cells)' $(TILE_ECO_REPORTS)/6_final_timing.rpt
+	$(call eco_kept,$(TILE_ECO_RESULTS),$(FUNC_SDC),$(call top_corner_libs,SS,LVT RVT))
 	touch $@
 
 eco-tile: $(STAMPS)/eco.done
@@ -71,10 +78,12 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco.su
 	  $(TOP_ECO_RESULTS))
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TILE_ECO_VIEWS)/smx_tile.gds $(TOP_FLOW_DIR)/gds_dedupe.py
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TILE_ECO_VIEWS)/smx_tile.gds $(TOP_FLOW_DIR)/gds_dedupe.py \
+  flow/eco/kept_report.tcl
 	$(TOP_BACKEND_ORFS) TILE_VIEWS=$(TILE_ECO_VIEWS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(call top_gds_dedupe,$@) || { rm -f $@; exit 1; }
 	grep -E '^(slow|fast|cells)' $(TOP_ECO_REPORTS)/6_final_timing.rpt
+	$(call eco_kept,$(TOP_ECO_RESULTS),$(TOP_SDC),$(TOP_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib)
 
 eco-top: eco-tile-views
 	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds TILE_STAGE=6_final
