@@ -173,6 +173,21 @@ proc worst_path {from to side} {
   return $worst
 }
 
+# ENDPOINTS
+# With ENDPOINTS set, the slack at every endpoint of the paths inside the
+# tiles is written there too (report_checks -format end), for comparing the
+# tile's own timing with the flat one.
+if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
+  set side [expr {$corner eq "ss" ? "max" : "min"}]
+  with_output_to_variable text {
+    report_checks -from $tile_starts -to $tile_ends -path_delay $side -format end \
+      -group_path_count 100000000 -endpoint_path_count 1
+  }
+  set out [open $::env(ENDPOINTS) w]
+  puts $out $text
+  close $out
+}
+
 # REPORT
 set judged [expr {$corner eq "ss" ? "max" : "min"}]
 set failures 0

@@ -109,11 +109,14 @@ ECO_HANDOFF = HANDOFF_RELEASE=1.1 HANDOFF_VARIANT=$(ECO_VARIANT) HANDOFF_TILE_RE
 # The comparison that set the guard bands in the swap script: this timer's
 # endpoint slacks on release 1.0's routed databases against a sign-off run
 # of release 1.0's configurations (signoff run signoff/NAME.toml, after the
-# layouts are built).
+# layouts are built) and, for the tile, against flat timing at SS.
+ECO_FLAT_ENDPOINTS = $(CURDIR)/build/own-checks/flat_tile_endpoints_ss.txt
+
 eco-guard-bands:
+	$(MAKE) --no-print-directory flat-timing-ss OWN_STAGE=routed ENDPOINTS=$(ECO_FLAT_ENDPOINTS)
 	$(call eco_endpoints,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(FUNC_SDC),$(TILE_SHIFT_SDC),\
 	  $(call top_corner_libs,SS,LVT RVT),$(call top_corner_libs,FF,LVT RVT),$(TILE_BUILD)/guard-band)
-	python3 scripts/guard_band.py $(TILE_BUILD)/guard-band build/signoff/smx_tile/timing
+	python3 scripts/guard_band.py $(TILE_BUILD)/guard-band build/signoff/smx_tile/timing $(ECO_FLAT_ENDPOINTS)
 	$(call eco_endpoints,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
 	  $(TOP_LIBS_SS) $(TILE_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,LVT RVT) $(TILE_VIEWS)/smx_tile_ff.lib,\
 	  $(TOP_BUILD)/guard-band)

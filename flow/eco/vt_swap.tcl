@@ -43,22 +43,26 @@ foreach name $required {
 
 # GUARD BANDS
 # The sign-off extracts the parasitics afresh and times each mode and
-# corner in a session of its own, so its slack differs from this timer's,
-# endpoint by endpoint. On release 1.0 this session (the release databases,
-# the flow's SPEF, these scenes) and the sign-off's run of the same commit
-# were compared at every endpoint, setup at SS and hold at FF in the
-# functional mode (runs/leakage_recovery.rst). Where this timer read more
-# slack than the sign-off, the most it did, rounded up to a whole ps, is the
-# guard band: a swap may take a path's slack down to it and no further.
-#   smx_tile: the worst setup endpoint read 13.6 here and 20.6 ps at
-#     sign-off; this timer was pessimistic at every endpoint under 200 ps of
-#     setup slack and at most 2.5 ps optimistic on any of the 7,204; at hold
-#     it was at most 10.5 ps optimistic.
-#   palmas_smx (with the tile's Liberty views): at most 21.4 ps optimistic
-#     at setup (an east-stage register with 131 ps of slack; 3.4 ps under
-#     100 ps of slack) and 15.8 ps at hold, over 16,884 endpoints.
+# corner in a session of its own, and flat timing sees each tile copy on the
+# top's clock tree, so their slack differs from this timer's, endpoint by
+# endpoint. On release 1.0 this session (the release databases, the flow's
+# SPEF, these scenes) was compared at every endpoint with the sign-off's run
+# of the same commit, setup at SS and hold at FF in the functional mode, and
+# for the tile also with flat timing at SS, worst copy of sixteen
+# (make eco-guard-bands; runs/leakage_recovery.rst). Where this timer read
+# more slack than they did, the most it did, rounded up to a whole ps, is
+# the guard band: a swap may take a path's slack down to it and no further.
+#   smx_tile setup: at most 2.5 ps above sign-off (and below it at every
+#     endpoint under 200 ps of slack) and 8.8 ps above flat timing. A trial
+#     swap with a 3 ps band then read 9.6 ps above flat timing at an endpoint
+#     whose worst path had moved to another startpoint, so the band is 11 ps,
+#     as for hold.
+#   smx_tile hold: at most 10.5 ps above sign-off.
+#   palmas_smx (with the tile's Liberty views): at most 21.4 ps above
+#     sign-off at setup (an east-stage register with 131 ps of slack; 3.4 ps
+#     under 100 ps of slack) and 15.8 ps at hold, over 16,884 endpoints.
 set guard_bands {
-  smx_tile   {setup 3 hold 11}
+  smx_tile   {setup 11 hold 11}
   palmas_smx {setup 22 hold 16}
 }
 set keep [expr {[info exists ::env(ECO_KEEP)] ? $::env(ECO_KEEP) : ""}]
