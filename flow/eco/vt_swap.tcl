@@ -53,16 +53,18 @@ foreach name $required {
 # more slack than they did, the most it did, rounded up to a whole ps, is
 # the guard band: a swap may take a path's slack down to it and no further.
 #   smx_tile setup: at most 2.5 ps above sign-off (and below it at every
-#     endpoint under 200 ps of slack) and 8.8 ps above flat timing. A trial
-#     swap with a 3 ps band then read 9.6 ps above flat timing at an endpoint
-#     whose worst path had moved to another startpoint, so the band is 11 ps,
-#     as for hold.
+#     endpoint under 200 ps of slack) and 8.8 ps above flat timing. Flat
+#     timing adds a delay where a gate's inputs switch together, and the
+#     real arrival of the tile's inputs in the top aligns some of them as
+#     the tile alone does not (the tanh coefficient multiplexers): trial
+#     swaps with bands of 3 and 11 ps then read up to 9.6 and 12.0 ps above
+#     flat timing, at the tanh products, so the band is 13 ps.
 #   smx_tile hold: at most 10.5 ps above sign-off.
 #   palmas_smx (with the tile's Liberty views): at most 21.4 ps above
 #     sign-off at setup (an east-stage register with 131 ps of slack; 3.4 ps
 #     under 100 ps of slack) and 15.8 ps at hold, over 16,884 endpoints.
 set guard_bands {
-  smx_tile   {setup 11 hold 11}
+  smx_tile   {setup 13 hold 11}
   palmas_smx {setup 22 hold 16}
 }
 set keep [expr {[info exists ::env(ECO_KEEP)] ? $::env(ECO_KEEP) : ""}]
