@@ -279,8 +279,8 @@ SIGNOFF_STEPS = \
   "own checks:$(MAKE) --no-print-directory $(OWN_ROUTED_CHECKS) OWN_STAGE=leakage" \
   "own checks' faults:$(MAKE) --no-print-directory $(addsuffix -fault,$(OWN_ROUTED_CHECKS)) OWN_STAGE=leakage" \
   "utilization:$(MAKE) --no-print-directory utilization utilization-fault" \
-  "hand-off:$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)" \
-  "hand-off fault:$(MAKE) --no-print-directory handoff-fault $(ECO_HANDOFF)"
+  "hand-off:$(MAKE) --no-print-directory handoff" \
+  "hand-off fault:$(MAKE) --no-print-directory handoff-fault"
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

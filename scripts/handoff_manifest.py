@@ -98,6 +98,14 @@ def main():
         lines.append("The working tree matched the commit.")
     lines += [
         "Every file was written afresh by make handoff in one run, by the target named with it.",
+    ]
+    if args.variant == "leakage":
+        lines += [
+            "Release 1.1 is release 1.0's routed layout after the leakage ECO: LVT cells swapped for",
+            "their RVT twins of the same footprint where timing allowed (flow/eco/vt_swap.tcl). No cell",
+            "moved and no wire changed; the views are written from the swapped databases.",
+        ]
+    lines += [
         "",
         "Inputs",
         "",
@@ -111,14 +119,6 @@ def main():
         "  from the SDC without its set_driving_cell lines, with the routed SPEF, propagated clocks",
         "  and no source latency. The top's views load the tile's view of the same corner.",
         "* LEF: write_abstract_lef on the routed database, in the SS session.",
-    ]
-    if args.variant == "leakage":
-        lines += [
-            "* Release 1.1 is release 1.0's routed layout after the leakage ECO: LVT cells swapped for",
-            "  their RVT twins of the same footprint where timing allowed (flow/eco/vt_swap.tcl). No cell",
-            "  moved and no wire changed; the views below are written from the swapped databases.",
-        ]
-    lines += [
         "* Netlist: the flow's final netlist (6_final.v).",
         f"* SPEF: the flow's extraction of the routed database (6_final.spef). The platform's rules",
         f"  ({args.rc_rules}) hold one RC corner, so the SS and FF files are the same",

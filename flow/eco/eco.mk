@@ -96,13 +96,20 @@ slice-report-tile-leakage: $(STAMPS)/eco.done
 	  DATABASE=$(TILE_ECO_RESULTS)/6_final.odb $(SLICE_SETTINGS)) || { cat $(TILE_BUILD)/slice_report_leakage.log; exit 1; }
 	sed -n '/^lane/,$$p' $(TILE_BUILD)/slice_report_leakage.log
 
-# RELEASE 1.1 HAND-OFF
-# make handoff with these settings writes the swapped layouts' views.
-ECO_HANDOFF = HANDOFF_RELEASE=1.1 HANDOFF_VARIANT=$(ECO_VARIANT) HANDOFF_TILE_RESULTS=$(TILE_ECO_RESULTS) \
-  HANDOFF_TOP_RESULTS=$(TOP_ECO_RESULTS) HANDOFF_TILE_VIEWS=$(TILE_ECO_VIEWS) \
-  HANDOFF_SLICE_ROUTED_LOG=$(TILE_BUILD)/slice_report_leakage.log HANDOFF_SLICE_ROUTED_TARGET=slice-report-tile-leakage \
-  HANDOFF_POWER_TARGET='power-ratio OWN_STAGE=leakage' OWN_STAGE=leakage
+# RELEASE 1.0 HAND-OFF
+# make handoff writes release 1.1's views; with these settings, release
+# 1.0's from the routed results (after make signoff, or the release 1.0
+# stages and make power-ratio OWN_STAGE=routed).
+RELEASE_1_0_HANDOFF = HANDOFF_RELEASE=1.0 HANDOFF_VARIANT=base HANDOFF_TILE_RESULTS=$(RESULTS) \
+  HANDOFF_TOP_RESULTS=$(TOP_RESULTS) HANDOFF_TILE_VIEWS=$(TILE_VIEWS) \
+  HANDOFF_SLICE_ROUTED_LOG=$(TILE_BUILD)/slice_report_routed.log HANDOFF_SLICE_ROUTED_TARGET=slice-report-tile-routed \
+  HANDOFF_POWER_TARGET='power-ratio OWN_STAGE=routed' HANDOFF_POWER_LOG=$(CURDIR)/build/own-checks/power_ratio.log \
+  HANDOFF_NETLIST_SUMS=$(CURDIR)/build/own-checks/netlists.sum HANDOFF_DIR=$(CURDIR)/build/handoff-1.0
 
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff $(RELEASE_1_0_HANDOFF)
+
+.PHONY: handoff-1.0
 .PHONY: slice-report-tile-leakage
 
 # GUARD BANDS
