@@ -6,15 +6,19 @@
 # target rather than starting a layout stage. Include this file after
 # tools/own_checks.mk.
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
-# The release whose views are written: release 1.1's are the leakage ECO's
-# results (make signoff passes these), release 1.0's the routed ones.
-HANDOFF_RELEASE ?= 1.0
-HANDOFF_VARIANT ?= base
-HANDOFF_TILE_RESULTS ?= $(RESULTS)
-HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
-HANDOFF_TILE_VIEWS ?= $(TILE_VIEWS)
-HANDOFF_SLICE_ROUTED_TARGET ?= slice-report-tile-routed
-HANDOFF_POWER_TARGET ?= power-ratio OWN_STAGE=routed
+# The release whose views are written: release 1.1's, the leakage ECO's
+# results, by default; release 1.0's, the routed ones, with the settings of
+# RELEASE_1_0_HANDOFF (flow/eco/eco.mk).
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_VARIANT ?= $(ECO_VARIANT)
+HANDOFF_TILE_RESULTS ?= $(TILE_ECO_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
+HANDOFF_TILE_VIEWS ?= $(TILE_ECO_VIEWS)
+HANDOFF_SLICE_ROUTED_TARGET ?= slice-report-tile-leakage
+HANDOFF_SLICE_ROUTED_LOG ?= $(TILE_BUILD)/slice_report_leakage.log
+HANDOFF_POWER_TARGET ?= power-ratio OWN_STAGE=leakage
+HANDOFF_POWER_LOG ?= $(CURDIR)/build/own-checks-leakage/power_ratio.log
+HANDOFF_NETLIST_SUMS ?= $(CURDIR)/build/own-checks-leakage/netlists.sum
 HANDOFF_WORK ?= $(HANDOFF_DIR)-work
 HANDOFF_CHECKS = $(HANDOFF_WORK)/checks
 HANDOFF_TILE = $(HANDOFF_DIR)/smx_tile
@@ -121,8 +125,6 @@ handoff-top:
 # passed on the handed-off design: the slice reports on the tile's
 # databases, the idle power on netlists of the same content.
 HANDOFF_SLICE_PLACED_LOG ?= $(TILE_BUILD)/slice_report_place.log
-HANDOFF_SLICE_ROUTED_LOG ?= $(TILE_BUILD)/slice_report_routed.log
-HANDOFF_POWER_LOG ?= $(OWN_BUILD)/power_ratio.log
 
 handoff-reports:
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF_CHECKS)
@@ -135,7 +137,7 @@ handoff-reports:
 	  --out $(HANDOFF_TILE)/smx_tile_slice_routed.txt --result $(HANDOFF_CHECKS)/reports.txt
 	python3 scripts/handoff_report.py --log $(HANDOFF_POWER_LOG) --target '$(HANDOFF_POWER_TARGET)' \
 	  --pass-line '^Idle power ratio: PASS' --start '^busy ' \
-	  --sums $(OWN_BUILD)/netlists.sum --sums-of $(HANDOFF_TILE)/smx_tile.v $(HANDOFF_TOP)/palmas_smx.v \
+	  --sums $(HANDOFF_NETLIST_SUMS) --sums-of $(HANDOFF_TILE)/smx_tile.v $(HANDOFF_TOP)/palmas_smx.v \
 	  --named '^read .*/smx_tile/$(HANDOFF_VARIANT)/6_final\.spef ' --named '^read .*/palmas_smx/$(HANDOFF_VARIANT)/6_final\.spef ' \
 	  --out $(HANDOFF_TOP)/palmas_smx_idle_power.txt --result $(HANDOFF_CHECKS)/reports.txt
 
