@@ -62,10 +62,14 @@ foreach name $required {
 #   smx_tile hold: at most 10.5 ps above sign-off.
 #   palmas_smx (with the tile's Liberty views): at most 21.4 ps above
 #     sign-off at setup (an east-stage register with 131 ps of slack; 3.4 ps
-#     under 100 ps of slack) and 15.8 ps at hold, over 16,884 endpoints.
+#     under 100 ps of slack) and 15.8 ps at hold, over 16,884 endpoints. A
+#     trial swap with bands of 22 and 16 ps took that register's path from
+#     a tile's out_prob down to this timer's band and widened the gap there
+#     to 24.3 ps, which left it at -0.7 ps at sign-off, and read hold up to
+#     16.9 ps above sign-off; the bands are 27 and 17 ps.
 set guard_bands {
   smx_tile   {setup 13 hold 11}
-  palmas_smx {setup 22 hold 16}
+  palmas_smx {setup 27 hold 17}
 }
 set keep [expr {[info exists ::env(ECO_KEEP)] ? $::env(ECO_KEEP) : ""}]
 
