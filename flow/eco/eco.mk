@@ -98,8 +98,9 @@ slice-report-tile-leakage: $(STAMPS)/eco.done
 
 # RELEASE 1.0 HAND-OFF
 # make handoff writes release 1.1's views; with these settings, release
-# 1.0's from the routed results (after make signoff, or the release 1.0
-# stages and make power-ratio OWN_STAGE=routed).
+# 1.0's from the routed results, after make signoff. handoff-1.0 first runs
+# the idle power check on release 1.0's netlists, whose log the hand-off
+# copies.
 RELEASE_1_0_HANDOFF = HANDOFF_RELEASE=1.0 HANDOFF_VARIANT=base HANDOFF_TILE_RESULTS=$(RESULTS) \
   HANDOFF_TOP_RESULTS=$(TOP_RESULTS) HANDOFF_TILE_VIEWS=$(TILE_VIEWS) \
   HANDOFF_SLICE_ROUTED_LOG=$(TILE_BUILD)/slice_report_routed.log HANDOFF_SLICE_ROUTED_TARGET=slice-report-tile-routed \
@@ -107,6 +108,7 @@ RELEASE_1_0_HANDOFF = HANDOFF_RELEASE=1.0 HANDOFF_VARIANT=base HANDOFF_TILE_RESU
   HANDOFF_NETLIST_SUMS=$(CURDIR)/build/own-checks/netlists.sum HANDOFF_DIR=$(CURDIR)/build/handoff-1.0
 
 handoff-1.0:
+	$(MAKE) --no-print-directory power-ratio OWN_STAGE=routed
 	$(MAKE) --no-print-directory handoff $(RELEASE_1_0_HANDOFF)
 
 .PHONY: handoff-1.0
