@@ -148,8 +148,9 @@ leakage-ratio-fault: leakage-ratio
 	$(call own_fault_seen,$(OWN_BUILD)/leakage_ratio_fault.log)
 
 # SLVT SHARE
-# The fault run reads a copy of the tile's netlist with every LVT cell
-# turned into its SLVT twin.
+# The fault run reads a copy of the tile's netlist with every LVT and RVT
+# cell turned into its SLVT twin, so that it fails whatever the mix of the
+# layout (after the leakage ECO, turning the LVT cells alone gave 21.8%).
 own_vt_share = $(call own_run,scripts/vt_share.tcl,$(OWN_BUILD)/vt_share$(1).log,\
   LIBERTY="$(call own_libs,TT)" TOP_NETLIST=$(OWN_TOP_NETLIST) TILE_NETLIST=$(2))
 OWN_VT_LINES = '^(level|tile|top|block|FAIL|SLVT share)'
@@ -161,7 +162,7 @@ vt-share: $(OWN_PREPARE)
 
 vt-share-fault: $(OWN_PREPARE)
 	mkdir -p $(OWN_BUILD)
-	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(OWN_TILE_NETLIST) > $(OWN_BUILD)/smx_tile_slvt.v
+	sed 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(OWN_TILE_NETLIST) > $(OWN_BUILD)/smx_tile_slvt.v
 	! $(call own_vt_share,_fault,$(OWN_BUILD)/smx_tile_slvt.v)
 	grep -E $(OWN_VT_LINES) $(OWN_BUILD)/vt_share_fault.log
 	$(call own_fault_seen,$(OWN_BUILD)/vt_share_fault.log)
