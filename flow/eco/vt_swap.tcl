@@ -54,11 +54,11 @@ foreach name $required {
 # the guard band: a swap may take a path's slack down to it and no further.
 #   smx_tile setup: at most 2.5 ps above sign-off (and below it at every
 #     endpoint under 200 ps of slack) and 8.8 ps above flat timing. Flat
-#     timing adds a delay where a gate's inputs switch together, and the
-#     real arrival of the tile's inputs in the top aligns some of them as
-#     the tile alone does not (the tanh coefficient multiplexers): trial
-#     swaps with bands of 3 and 11 ps then read up to 9.6 and 12.0 ps above
-#     flat timing, at the tanh products, so the band is 13 ps.
+#     timing adds a delay where a gate's inputs switch together, which at
+#     the tanh coefficient multiplexers it reads larger than the tile alone
+#     does (its other inputs arrive differently there): trial swaps with
+#     bands of 3 and 11 ps then read up to 9.6 and 12.0 ps above flat
+#     timing, at the tanh products, so the band is 13 ps.
 #   smx_tile hold: at most 10.5 ps above sign-off.
 #   palmas_smx (with the tile's Liberty views): at most 21.4 ps above
 #     sign-off at setup (an east-stage register with 131 ps of slack; 3.4 ps
