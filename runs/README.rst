@@ -153,6 +153,61 @@ tile's logs show none.
      - 0
      - 29,811 cells placed in the spine
      - `clock_tree`_, `signoff`_, `release_1_0`_
+   * - tile, leakage ECO trial, setup band 3 ps
+     - tile
+     - 2
+     - Vt swap on the routed tile, no wire changed
+     - +3.0
+     - 0
+     - +10.8
+     - no routing
+     - not run
+     - 7,635 cells swapped; sign-off +7.3 ps, flat timing inside the tiles -6.6 ps
+     - `leakage_recovery`_
+   * - tile, leakage ECO trial, setup band 11 ps
+     - tile
+     - 2
+     - Vt swap on the routed tile
+     - +11.0
+     - 0
+     - +10.8
+     - no routing
+     - not run
+     - 7,195 cells swapped; flat timing inside the tiles -0.7 ps
+     - `leakage_recovery`_
+   * - top, leakage ECO trial, bands 22 and 16 ps, on the tile at 13 ps
+     - top
+     - 2
+     - Vt swap on the routed top
+     - +18.0
+     - 0
+     - +5.5
+     - no routing
+     - not run
+     - 5,249 cells swapped; sign-off setup -0.7 ps at one east-stage register
+     - `leakage_recovery`_
+   * - tile, leakage ECO, setup band 13 ps (release 1.1)
+     - tile
+     - 2
+     - Vt swap on the routed tile, GDS
+     - +13.0
+     - 0
+     - +10.8
+     - no routing
+     - 0
+     - 7,060 cells swapped, LVT 12,634 to 5,574
+     - `leakage_recovery`_, `release_1_1`_
+   * - top, leakage ECO, bands 27 and 17 ps (release 1.1)
+     - top
+     - 2
+     - Vt swap on the routed top, GDS
+     - +22.1
+     - 0
+     - +5.5
+     - no routing
+     - 0
+     - 5,129 cells swapped, LVT 5,808 to 679
+     - `leakage_recovery`_, `release_1_1`_
 
 .. _first_synthesis: first_synthesis.rst
 .. _tile_place: tile_place.rst
@@ -164,15 +219,19 @@ tile's logs show none.
 .. _hold_repair: hold_repair.rst
 .. _clock_tree: clock_tree.rst
 .. _release_1_0: release_1_0.rst
+.. _release_1_1: release_1_1.rst
+.. _leakage_recovery: leakage_recovery.rst
 
 The testbench's first full run against the RTL is recorded in
 `bench_first <bench_first.rst>`_.
 
 ``make ci`` builds in a new, empty folder for each run and removes it at
 the end. On a clean clone of commit ``3673c79`` with an empty home folder
-it passed in 16 min 24 s (984 s). The tile's mutant check is open there at
+it passed in 16 min 24 s (984 s), and at commit ``d16714c`` in 14 min 15 s
+(855 s), beside a full ``make signoff`` on the same machine. The tile's mutant check is open there at
 25 of 30 (26 needed), as listed in ``signoff/pending``; the top's passes.
-The full sign-off is recorded in `signoff`_ and release 1.0 in
-`release_1_0`_, the RTL freeze in `rtl_freeze <rtl_freeze.rst>`_, the checks
+The full sign-off is recorded in `signoff`_, release 1.0 in
+`release_1_0`_, release 1.1 in `release_1_1`_ and its leakage ECO in
+`leakage_recovery`_, the RTL freeze in `rtl_freeze <rtl_freeze.rst>`_, the checks
 of our own in `own_checks <own_checks.rst>`_, and the tile's mutant score
 in `tile_mutants <tile_mutants.rst>`_.

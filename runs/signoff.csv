@@ -18,6 +18,25 @@ palmas_smx,setup_slack_ns,0.039069
 palmas_smx,synth_cells,15406
 palmas_smx,timed_endpoints,33768
 palmas_smx,wire_length_um,540597
+palmas_smx_leakage,bench_busy_end_ns,2438.39
+palmas_smx_leakage,bench_busy_start_ns,379.508
+palmas_smx_leakage,bench_idle_end_ns,3651.45
+palmas_smx_leakage,bench_idle_start_ns,2651.55
+palmas_smx_leakage,bench_latency_cycles,23
+palmas_smx_leakage,bench_scores_per_cycle,32
+palmas_smx_leakage,cell_area_um2,4511.33
+palmas_smx_leakage,core_area_um2,6876.51
+palmas_smx_leakage,die_area_um2,117112
+palmas_smx_leakage,excepted_endpoints,368
+palmas_smx_leakage,exceptions,18
+palmas_smx_leakage,hold_slack_ns,0.006758
+palmas_smx_leakage,max_delays_ns,10.909
+palmas_smx_leakage,period_ns,0.909
+palmas_smx_leakage,power_mw,120.067
+palmas_smx_leakage,setup_slack_ns,0.016267
+palmas_smx_leakage,synth_cells,15406
+palmas_smx_leakage,timed_endpoints,33768
+palmas_smx_leakage,wire_length_um,540597
 smx_tile,bench_busy_end_ns,2438.39
 smx_tile,bench_busy_start_ns,379.508
 smx_tile,bench_idle_end_ns,3651.45
@@ -36,3 +55,21 @@ smx_tile,setup_slack_ns,0.020612
 smx_tile,synth_cells,22601
 smx_tile,timed_endpoints,14408
 smx_tile,wire_length_um,108743
+smx_tile_leakage,bench_busy_end_ns,2438.39
+smx_tile_leakage,bench_busy_start_ns,379.508
+smx_tile_leakage,bench_idle_end_ns,3651.45
+smx_tile_leakage,bench_idle_start_ns,2651.55
+smx_tile_leakage,bench_latency_cycles,23
+smx_tile_leakage,bench_scores_per_cycle,32
+smx_tile_leakage,cell_area_um2,3692.4
+smx_tile_leakage,core_area_um2,5962.64
+smx_tile_leakage,die_area_um2,6153.46
+smx_tile_leakage,excepted_endpoints,0
+smx_tile_leakage,exceptions,2
+smx_tile_leakage,hold_slack_ns,0.010658
+smx_tile_leakage,period_ns,0.909
+smx_tile_leakage,power_mw,6.66378
+smx_tile_leakage,setup_slack_ns,0.017399
+smx_tile_leakage,synth_cells,22601
+smx_tile_leakage,timed_endpoints,14408
+smx_tile_leakage,wire_length_um,108743

@@ -2,6 +2,133 @@ Full sign-off at both levels
 ============================
 
 ``make signoff SIGNOFF_RECORD=--record`` ran on a clean checkout of commit
+``d16714c`` with an empty build folder and an empty home folder: both
+levels from synthesis to GDS as release 1.0, the top's equivalence proof,
+the leakage ECO of both levels (``runs/leakage_recovery.rst``), the
+sign-off command in full on the ECO's configurations
+(``signoff/smx_tile_leakage.toml``, ``signoff/palmas_smx_leakage.toml``),
+the scan shift, reset, flat timing, idle power, SLVT, leakage and
+utilization checks with their fault runs on the swapped layouts, and the
+hand-off views with their read-back and its fault run. Every step passed,
+and the run took 92 minutes (5,529 s) on 15 cores. This is
+the release 1.1 run (``runs/release_1_1.rst``). The lock check reads N/A
+there, because the checkout had no lock beside it; CI compares the lock.
+``runs/signoff.csv`` holds the figures that this run wrote, under the ECO
+configurations' names beside release 1.0's.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Passed
+     - Not passed
+   * - ``smx_tile_leakage``
+     - SIGNOFF OPEN
+     - 26 checks
+     - mutants, open at 25 of 30 caught (row ``smx_tile_leakage:mutants``)
+   * - ``palmas_smx_leakage``
+     - SIGNOFF OPEN
+     - 28 checks
+     - levels, open because the tile's run says OPEN (row
+       ``palmas_smx_leakage:levels``)
+
+Neither level is signed off. Both open items are in ``signoff/pending``;
+the tile's score and its four attempts are in ``runs/tile_mutants.rst``.
+The release bars (``--release``) were not run, since nothing may be open
+under them.
+
+The last lines of the two runs::
+
+    OPEN  mutants      1 of 2 items passed, 1226 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN smx_tile_leakage (not signed off): 26 passed; open: mutants; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN palmas_smx_leakage (not signed off): 28 passed; open: levels; not applicable: lock, antenna, rebuilt, faults, record
+
+Figures
+-------
+
+From ``report.json`` of each configuration; release 1.0's from the release
+1.0 run below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``smx_tile_leakage``
+     - ``palmas_smx_leakage``
+   * - Setup slack, worst corner (SS)
+     - +17.4 ps (release 1.0: +20.6)
+     - +16.3 ps, a tile's ``out_prob[3]`` into ``u_east.east_prob[131]`` (release 1.0: +39.1)
+   * - Hold slack, worst corner (FF)
+     - +10.7 ps (+10.3)
+     - +6.8 ps, ``u_west.capture_control[6]`` into the scan input of ``u_west.skid_data[1807]``; from an input, ``score_data[8]`` +7.2 ps (+4.7)
+   * - Leakage at TT (workload)
+     - 0.00836 mW (0.01419)
+     - 0.00532 mW, the spine's own cells (0.01068)
+   * - Power (workload, TT)
+     - 6.66 mW (6.75)
+     - 120.1 mW, 106.6 mW of it in the tiles (121.4)
+   * - Frozen against release 1.0's routed DEF
+     - 7,060 cells resized; 0 added, removed or moved; 0 nets rerouted
+     - 5,129 cells resized; 0 added, removed or moved; 0 nets
+       rerouted
+   * - Clock latency, skew
+     - 311 ps, 17.2 ps
+     - 577 ps, 40.4 ps (the top's own registers)
+   * - Port registers from their mean, SS
+     - 6.0 ps
+     - 29.9 ps of 45.45 (3,879 ``clk`` registers), 3.4 ps (98 ``pclk``)
+   * - Clock slew at the registers, TT
+     - 22.5 ps
+     - 20.3 ps
+   * - Static IR drop
+     - 0.21% (1.5 mV), over its M6 pins
+     - 2.35% (16.5 mV) on VSS and 1.03% (7.2 mV) on VDD at the bump sites, limit 2.5%
+   * - Mutants (all, control)
+     - 83.3%, 95.0%
+     - 96.7%, 90.0%
+   * - Coverage, lines and branches
+     - 100%, 100%
+     - 99.7%, 99.7%
+   * - DRC
+     - 0 judged markers
+     - 0 judged markers (the deck on 240 of 1,200 windows)
+
+The flow's own final reports on the swapped layouts gave setup +13.0 ps
+and hold +10.8 ps for the tile and setup +22.1 ps and hold +5.5 ps for the
+top.
+
+Checks of our own in the same run
+---------------------------------
+
+::
+
+    Slice report: PASS, 1580 registers within 2.0 um of their slots
+    SCAN PASS: 2 chains, 3316 shifts
+    SCAN PASS: 33 chains, 3720 shifts
+    RESET PASS
+    Flat timing at ss: PASS (setup slack in ps: inside tiles +4.6, inside the spine +18.5, spine to tile +28.6, tile to spine +27.7)
+    Flat timing at ff: PASS (hold slack in ps: inside tiles +10.8, inside the spine +5.5, spine to tile +54.4, tile to spine +16.9)
+    Idle power ratio: PASS (block 4.42% (8.863 of 200.328 mW), tile 1.75%, top 28.48%, limit 15%)
+    SLVT share: PASS (tile 0.00%, top 0.00%, block 0.00%, limit 25%)
+    Leakage recovery: PASS (tile TT -41.0%, block TT -41.5%, tile SS -37.2%, block SS -37.5%)
+    Utilization of the tile: PASS (tile 58.5%)
+    Utilization of the top: PASS (spine rows 54.4%, spine channels 9.990 and 9.990 um, tile channels 2.160 to 2.160 um, aspect 1.311)
+    Hand-off read-back: PASS
+    Hand-off manifest: PASS, 21 files in build/handoff/MANIFEST.txt
+
+Every fault run failed as it must: flat timing (tile to spine -241.7 ps at SS, spine to tile -154.0 ps at FF), idle power with every gate held open (block 79.21%), SLVT share with every LVT and RVT cell of the tile turned SLVT (tile 100.00%, block 93.22%), the leakage check comparing release 1.0 with itself (tile TT -0.0%, block TT -0.0%, tile SS -0.0%, block SS -0.0%), utilization (tile channels 2.106 to 2.214 um), the GDS cleanup (a box added to a library cell), and the hand-off read-back (a cut Liberty, a cut GDS and an SDC with a ``source`` line). The top's equivalence fault (a gate's enable tied high) runs in CI, not in ``make signoff``; it failed as it must in the CI run of commit ``d16714c``.
+
+Release 1.0
+-----------
+
+``make signoff SIGNOFF_RECORD=--record`` ran on a clean checkout of commit
 ``0d08d06`` with an empty build folder and an empty home folder: both levels
 from synthesis to GDS, the top's equivalence proof, the sign-off command in
 full on each level, the scan shift, reset, flat timing, idle power, SLVT and
@@ -10,10 +137,10 @@ read-back and its fault run. Every step passed, and the run took 84 minutes
 (5,036 s) on 15 cores. This is the release 1.0 run
 (``runs/release_1_0.rst``). The lock check reads N/A there, because the
 checkout had no lock beside it; CI compares the lock. ``runs/signoff.csv``
-holds the figures that this run wrote.
+holds the figures that this run wrote, under release 1.0's configuration names.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +173,7 @@ The last lines of the two runs::
     SIGNOFF OPEN palmas_smx (not signed off): 27 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 Figures
--------
+~~~~~~~
 
 From ``report.json`` of each level.
 
@@ -103,7 +230,7 @@ tile and setup +33.8 ps and hold +5.5 ps for the top. Hold repair left
 route; ``runs/hold_repair.rst``).
 
 Checks of our own in the same run
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -128,7 +255,7 @@ equivalence (a gate's enable tied high), and the hand-off read-back (a cut
 Liberty, a cut GDS and an SDC with a ``source`` line).
 
 Earlier clean runs
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
