@@ -7,7 +7,11 @@ Pictures
 The routed top level (``make top-picture-final``) and the routed tile
 (``make tile-picture-final``) of the release 1.0 run (commit ``0d08d06``),
 each drawn by OpenROAD from its final DEF with the supply nets hidden. The
-top shows the tiles as abstracts.
+top shows the tiles as abstracts. Release 1.1's leakage ECO moved no cell
+and changed no wire (the sign-off's frozen check, ``runs/release_1_1.rst``),
+so the floorplan, placement and routing figures of this note, all from
+the release 1.0 run, stand for release 1.1 too; its timing figures are
+release 1.0's, with release 1.1's given where they differ.
 
 .. image:: images/palmas_smx_routed.png
    :width: 60%
@@ -466,7 +470,8 @@ rest of the period less the 27 ps of setup uncertainty.
 At two lanes the spine is 391.8 um long. In the release 1.0 run the flat
 timing of the routed block at SS keeps +127.5 ps on the worst path from the
 spine into a tile and +81.0 ps on the worst path from a tile into the
-spine, so the budgets hold with margin.
+spine, so the budgets hold with margin. After release 1.1's swap the same
+check reads +28.6 and +27.7 ps (``runs/release_1_1.rst``).
 
 Placement
 ~~~~~~~~~

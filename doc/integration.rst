@@ -12,19 +12,55 @@ The block is not signed off. The sign-off command says SIGNOFF OPEN at
 both levels: the tile's mutant score is open, and the top's levels item is
 open with it. Every other check of the command passed at both levels.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed layout after a leakage ECO: LVT logic
+cells of the tile and of the spine became their RVT twins, of the same
+footprint, pins and pin shapes, where timing allowed
+(``runs/leakage_recovery.rst``). For the chip:
+
+* Nothing changed at the pins. No cell moved and no wire changed: the
+  abstracts (LEF) and the SDC files of both levels are byte for byte
+  release 1.0's, the DEF's pins and the die are the same, and the
+  extraction gives the same wires (the SPEF differs in the cells' names
+  and, on a handful of the tile's nets, in the order of nodes).
+* New views: the GDS (other implant layers under the swapped cells), the
+  netlists (the swapped cells' names), the Liberty views of both levels
+  (slower arcs where the swapped cells sit on a port's path), and the
+  idle-power report. Release 1.0's views are no longer current.
+* Leakage: at TT under the workload, by the sign-off's power check, the
+  tile's fell from 0.01419 to 0.00836 mW (-41.0%), the spine's own cells'
+  from 0.01068 to 0.00532 mW (-50.2%), and the block's, spine and sixteen
+  tiles, from 0.2377 to 0.1391 mW (-41.5%). At SS (0.63 V, 100 C), by the
+  project's own check under the same workload, the block's fell from 2,375
+  to 1,485 uW (-37.5%). The block's total power at TT fell from 121.44 to
+  120.07 mW.
+* Timing: the swapped cells are slower, and the slack was taken down
+  to guard bands that keep it positive at sign-off and in flat timing:
+  setup at SS +17.4 ps in the tile and +16.3 ps at the top (release 1.0:
+  +20.6 and +39.1), hold at FF +10.7 and +6.8 ps (+10.3 and +4.7). The
+  top's Liberty views give slower arcs where spine cells on a port's path
+  were swapped, and the chip's budgets are the specification's as before.
+* The clock trees are unchanged; only their loads at the swapped
+  registers' clock pins moved (about 3% of one pin each).
+
 Run
 ---
 
-Every figure below comes from the release 1.0 run, ``make signoff`` on a
-clean checkout of commit ``0d08d06`` (``runs/release_1_0.rst`` and
-``runs/signoff.rst``), unless it names another. Each table of figures
-carries a comment that names the report it was read from.
+Every figure below comes from the release 1.1 run, ``make signoff`` on a
+clean checkout of commit ``0cfd254`` (``runs/release_1_1.rst`` and
+``runs/signoff.rst``), unless it names another. Figures of the layout
+itself (pins, supplies, die) are those of release 1.0's layout, which the
+ECO did not change. Each table of figures carries a comment that names the
+report it was read from.
 
 Handover
 --------
 
-``make handoff``, the last step of ``make signoff``, writes the views of
-both levels into ``build/handoff`` and reads each one back. Its
+``make handoff``, the last step of ``make signoff``, writes release 1.1's
+views of both levels into ``build/handoff`` and reads each one back
+(``make handoff-1.0`` writes release 1.0's into ``build/handoff-1.0``). Its
 ``MANIFEST.txt`` names every file with its checksum, the target and commit
 that built it and what it was read back by.
 
@@ -67,9 +103,9 @@ itself on every second M7 track from the middle of the die eastward, and
 each pin keeps ten tracks plus half a strap width (0.912 um) from the centre
 line of an M7 strap.
 
-.. figure-source: build/top-flow/orfs/results/asap7/palmas_smx/base/6_final.def PINS section, signal pins counted by edge and layer (count, span, step, shape)
+.. figure-source: build/top-flow/orfs/results/asap7/palmas_smx/leakage/6_final.def PINS section, signal pins counted by edge and layer (count, span, step, shape)
 
-.. list-table:: Signal pins of the routed top (release run)
+.. list-table:: Signal pins of the routed top (release 1.1 run, the same as release 1.0's)
    :header-rows: 1
 
    * - Edge
@@ -115,7 +151,7 @@ line of an M7 strap.
 
 The north pins sit over the channel west of tile 4 and the west part of
 that tile, and their wires run straight down on M7 to the spine. In the
-release run ``clk`` is the lowest west pin (M4, y = 132.924 um) and
+release 1.1 run ``clk`` is the lowest west pin (M4, y = 132.924 um) and
 ``rst_n`` is on M4 at y = 149.292 um. ``pclk`` is the first north pin
 (x = 195.920 um), ``presetn`` the next (x = 196.048 um), and ``scan_en``
 is at x = 209.872 um. The pin placer may move single pins
@@ -159,14 +195,14 @@ pin. The top's tree was built for 35 ps of skew, and it starts each tile's
 branch earlier by the tile's own insertion, which it reads from the tile's
 view, so that the tiles' registers and the spine's see the edge together.
 
-.. figure-source: build/tile/flow/reports/asap7/smx_tile/base/6_final_timing.rpt lines "slow clock" and "fast clock"; build/signoff/smx_tile/report.json figures clock_arrival_clk_func_SS_ns and clock_arrival_clk_func_FF_ns
+.. figure-source: build/tile/flow/reports/asap7/smx_tile/leakage/6_final_timing.rpt lines "slow clock" and "fast clock"; build/signoff/smx_tile_leakage/report.json figures clock_arrival_clk_func_SS_ns and clock_arrival_clk_func_FF_ns
 
 Inside a tile the insertion is 313.0 ps at SS and 163.6 ps at FF by the
 tile's final flow report, and 311.1 ps and 163.5 ps by the tile's sign-off.
 
-.. figure-source: build/top-flow/orfs/reports/asap7/palmas_smx/base/6_final_timing.rpt lines "slow clock: insertion delay" and "fast clock: insertion delay" (clk), and the pclk min and max of "slow clock latency" and "fast clock latency"
+.. figure-source: build/top-flow/orfs/reports/asap7/palmas_smx/leakage/6_final_timing.rpt lines "slow clock: insertion delay" and "fast clock: insertion delay" (clk), and the pclk min and max of "slow clock latency" and "fast clock latency"
 
-.. list-table:: Flow's final report of the release run, extracted (ps)
+.. list-table:: Flow's final report of the release 1.1 run, extracted (ps)
    :header-rows: 1
 
    * - Clock
@@ -205,7 +241,7 @@ gates, one cell deeper than the tiles' clock pins; the tree is built with
 40 ps edges at the register pins and buffers of BUFx4 and up, so that the
 gated branches stay even (``runs/clock_tree.rst``).
 
-.. figure-source: build/signoff/palmas_smx/report.json figures clock_arrival_clk_func_SS_ns, clock_arrival_clk_func_FF_ns, clock_arrival_pclk_func_SS_ns, clock_arrival_pclk_func_FF_ns, clock_skew_ns, clock_slew_ps, and checks.clocks items port_skew/func/SS|FF/clk|pclk
+.. figure-source: build/signoff/palmas_smx_leakage/report.json figures clock_arrival_clk_func_SS_ns, clock_arrival_clk_func_FF_ns, clock_arrival_pclk_func_SS_ns, clock_arrival_pclk_func_FF_ns, clock_skew_ns, clock_slew_ps, and checks.clocks items port_skew/func/SS|FF/clk|pclk
 
 .. list-table:: Sign-off command (ps)
    :header-rows: 1
@@ -279,12 +315,14 @@ The early side assumes 0 ps everywhere. An input may therefore change no
 earlier than the edge at the block's reference register, and the block
 holds each output until that edge.
 
-.. figure-source: build/signoff/palmas_smx/report.json checks.slack items hold/func/FF and output_hold/func/FF
+.. figure-source: build/signoff/palmas_smx_leakage/report.json checks.slack items hold/func/FF and output_hold/func/FF; timing/func/FF/sta.tsv hold rows from score_data
 
 The hold margin at the score inputs is small. The worst hold path at FF
-runs from ``score_data[8]`` into the west capture register with +4.7 ps.
-The chip must therefore not launch the score data earlier than the block's
-registers see the clock. The outputs keep +53.9 ps of hold at FF.
+from an input runs from ``score_data[8]`` into the west capture register
+with +7.2 ps (release 1.0: +4.7 ps); the block's worst hold at FF, +6.8
+ps, is a scan path inside the west staging. The chip must therefore not
+launch the score data earlier than the block's registers see the clock.
+The outputs keep +53.9 ps of hold at FF.
 
 Budgets
 ~~~~~~~
@@ -459,7 +497,7 @@ Chain 32 holds the spine's ``pclk`` flops. No chain ends on a synchronizer's
 first stage. Shift runs at 10 ns (100 MHz) on both clocks with ``scan_en``
 high.
 
-.. figure-source: build/checks/scan-top-6_final/chains.txt (length, inversions) and sim.log line "SCAN PASS"; build/checks/scan-tile-6_final/chains.txt for the tile chains
+.. figure-source: build/checks/scan-top-6_final-leakage/chains.txt (length, inversions) and sim.log line "SCAN PASS"; build/checks/scan-tile-6_final-leakage/chains.txt for the tile chains
 
 .. list-table:: Chains (scan shift check)
    :header-rows: 1
@@ -502,7 +540,7 @@ The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are
 the ends of its straps and rails at the die's edges. The chip connects on
 M9, the block's top supply layer.
 
-.. figure-source: build/top-flow/orfs/results/asap7/palmas_smx/base/6_final.def PINS section, VDD and VSS shapes by edge and layer (count, width, centres, step)
+.. figure-source: build/top-flow/orfs/results/asap7/palmas_smx/leakage/6_final.def PINS section, VDD and VSS shapes by edge and layer (count, width, centres, step)
 
 .. list-table:: Supply pin shapes of the routed top
    :header-rows: 1
@@ -582,7 +620,7 @@ feed points, in the package, the bumps and whatever the chip puts between
 the bumps and the M9 straps, is the chip's and is not part of the block's
 3%.
 
-.. figure-source: build/signoff/palmas_smx/report.json checks.ir items drop/VDD and drop/VSS; build/signoff/smx_tile/report.json figures ir_drop_pct and ir_drop_mv
+.. figure-source: build/signoff/palmas_smx_leakage/report.json checks.ir items drop/VDD and drop/VSS; build/signoff/smx_tile_leakage/report.json figures ir_drop_pct and ir_drop_mv
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -592,14 +630,14 @@ the bumps and the M9 straps, is the chip's and is not part of the block's
      - Worst drop
    * - Top
      - 2.5%
-     - 2.36% (16.5 mV) on VSS, 1.03% (7.2 mV) on VDD, both at the west end
+     - 2.35% (16.5 mV) on VSS, 1.03% (7.2 mV) on VDD, both at the west end
        of the spine's rows
    * - Tile
      - 0.5%
      - 0.21% (1.5 mV), fed over its M6 pins
 
 The two levels are analysed apart, so the drop from a bump to a cell inside
-a tile has not been computed as one figure. The top's VSS drop keeps 0.14
+a tile has not been computed as one figure. The top's VSS drop keeps 0.15
 points of its 2.5%: a chip whose VSS bumps sit farther from the spine's
 west end than the assumed pattern may take the block over its share.
 
@@ -653,7 +691,7 @@ from the first probability beat to the last score taken (379.5 to
 2,438.4 ns), and the idle window covers the idle cycles (2,651.6 to
 3,651.5 ns).
 
-.. figure-source: build/own-checks/power_ratio.log table "level busy_mW idle_mW idle%" and its PASS line; the windows from build/signoff/palmas_smx/report.json figures bench_busy_start_ns, bench_busy_end_ns, bench_idle_start_ns, bench_idle_end_ns
+.. figure-source: build/own-checks-leakage/power_ratio.log table "level busy_mW idle_mW idle%" and its PASS line; the windows from build/signoff/palmas_smx_leakage/report.json figures bench_busy_start_ns, bench_busy_end_ns, bench_idle_start_ns, bench_idle_end_ns
 
 .. list-table:: Power at TT over the workload's windows (idle power check)
    :header-rows: 1
@@ -663,28 +701,32 @@ from the first probability beat to the last score taken (379.5 to
      - Idle (mW)
      - Idle over full load
    * - Block
-     - 202.6
-     - 9.0
-     - 4.44%
+     - 200.3
+     - 8.9
+     - 4.42%
    * - Tile, mean of sixteen
-     - 11.41
-     - 0.21
-     - 1.80%
+     - 11.27
+     - 0.20
+     - 1.75%
    * - Spine's own cells
-     - 20.12
-     - 5.71
-     - 28.39%
+     - 20.02
+     - 5.70
+     - 28.48%
 
 With the streams idle every clock gate of the tiles is shut, and the
 spine's 1,090 gates hold all but 136 of its 6,620 flops (the bits that
 synthesis left ungated). How the spine's idle power divides between its
 clock tree and the rest was not measured.
 
-.. figure-source: build/signoff/palmas_smx/report.json figures power_mw, macro_power_mw, workload_ns; build/signoff/smx_tile/report.json figure power_mw
+.. figure-source: build/signoff/palmas_smx_leakage/report.json figures power_mw, macro_power_mw, leakage_power_mw, workload_ns; build/signoff/smx_tile_leakage/report.json figures power_mw, leakage_power_mw; build/own-checks-leakage/leakage_ratio.log
 
 The sign-off command's power check averages the whole ``workload`` run
-(3,658.7 ns, start and idle tail included) and gives 121.4 mW for the
-block, 107.9 mW of it in the tiles at 6.75 mW each. Its activity comes
+(3,658.7 ns, start and idle tail included) and gives 120.1 mW for the
+block, 106.6 mW of it in the tiles at 6.66 mW each (release 1.0: 121.4,
+107.9 and 6.75 mW). Leakage is 0.0053 mW in the spine's own cells and
+0.0084 mW a tile at TT, 0.14 mW for the block; at SS, 0.63 V and 100 C,
+the project's own check reads 1.48 mW for the block under the same
+workload (``runs/leakage_recovery.rst``). Its activity comes
 from a simulation without cell delays, so glitch power is left out.
 
 What was not checked
@@ -694,14 +736,14 @@ What was not checked
   the assumed budgets, drivers and loads and no chip clock tree.
 * The clock arrival at the tiles' registers from the block's ``clk`` pin.
   The top's clock figures count only the spine's registers. The flat
-  timing check across the tile boundary passed (hold at FF +17.1 ps from
+  timing check across the tile boundary passed (hold at FF +16.9 ps from
   tile to spine, +54.4 ps from spine to tile).
 * Crosstalk delay and noise.
 * Dynamic drop, current density on the grid and at the supply pins, and
   any drop outside the block. The bump pattern is an assumption, not the
   chip's.
-* Power at SS and FF, peak current, and any workload other than
-  ``workload``.
+* Power at SS and FF, but for the leakage at SS by the project's own
+  check; peak current; and any workload other than ``workload``.
 * Antenna. The kit's technology LEF has no antenna rules, so neither the
   block's wires nor the chip's wires into its pins were checked.
 * Scan beyond shift. No capture, no timing of the change of ``scan_en``

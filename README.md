@@ -11,60 +11,78 @@ register file, the block sequencer, the stream staging and the stall.
 
 ![Routed top level](doc/images/palmas_smx_routed.png)
 
-The picture is the routed top level of release 1.0, 391.8 x 298.9 um,
-drawn by `make top-picture-final` from the final DEF with the supply nets
+The picture is the routed top level, 391.8 x 298.9 um, drawn by `make
+top-picture-final` from release 1.0's final DEF with the supply nets
 hidden: sixteen tiles as abstracts in two rows, the spine between them with
 its cells and buses, and the APB and scan wires coming down on M7 over tile
-4 from the north pins. The routed tile is drawn in the floorplan note.
+4 from the north pins. Release 1.1 has the same cells in the same places
+and the same wires. The routed tile is drawn in the floorplan note.
 
-**Release 1.0 is commit `0d08d06`. The design is not signed off.** Both
-levels are routed to GDS, and a clean `make signoff` of that commit passed
-every step in 84 minutes ([runs/release_1_0.rst](runs/release_1_0.rst)).
-The sign-off command says **SIGNOFF OPEN** at both levels:
+**Release 1.1 is commit `d16714c`. The design is not signed off.** It is
+release 1.0's routed layout after a leakage ECO: LVT logic cells became
+their RVT twins of the same footprint where timing allowed, with no cell
+moved and no wire changed ([runs/leakage_recovery.rst](runs/leakage_recovery.rst)).
+Leakage at TT fell by 41.0% in the tile and 41.5% over the
+block, and at SS by 37.2% and 37.5%. A clean `make signoff` of
+that commit passed every step in 92 minutes
+([runs/release_1_1.rst](runs/release_1_1.rst)). The sign-off command says
+**SIGNOFF OPEN** on both of the ECO's configurations
+(`signoff/smx_tile_leakage.toml`, `signoff/palmas_smx_leakage.toml`):
 
-- The tile (25 checks passed) misses its mutant score: the testbench
-  catches 25 of 30 drawn mutants, where 26 are needed. The five survivors
-  act only on values that no input at the top's pins produces; four
-  attempts to raise the score are recorded in
-  [runs/tile_mutants.rst](runs/tile_mutants.rst).
-- The top (27 checks passed) has only its levels item open, which needs the
-  tile's run to say PASS.
+- The tile (26 checks passed) misses its mutant score: the
+  testbench catches 25 of 30 drawn mutants, where 26 are needed. The five
+  survivors act only on values that no input at the top's pins produces;
+  four attempts to raise the score are recorded in
+  [runs/tile_mutants.rst](runs/tile_mutants.rst). The RTL and the bench are
+  release 1.0's.
+- The top (28 checks passed) has only its levels item open,
+  which needs the tile's run to say PASS.
 
-Both items stand in `signoff/pending` with their figures and causes. Every
-other check of the sign-off command passes at both levels, DRC, LVS, IR
-drop, clocks, and slack at every corner and mode among them, and so does
-every check of our own. The RTL is frozen, with a die of 391.824 x
+Both items stand in `signoff/pending` with their figures and causes, under
+release 1.0's names and the ECO's. Every other check of the sign-off
+command passes at both levels, DRC, LVS, IR drop, clocks, slack at every
+corner and mode, and the frozen layout among them, and so does every check
+of our own. Release 1.0 was commit `0d08d06`, the same layout before the
+swap ([runs/release_1_0.rst](runs/release_1_0.rst)); its configurations
+`signoff/smx_tile.toml` and `signoff/palmas_smx.toml` still run by name
+after `make signoff` (`signoff run signoff/smx_tile.toml`), and `make
+handoff-1.0` writes its views. The RTL is frozen, with a die of 391.824 x
 298.890 um (117,112.3 um2) from a 47.088 x 130.680 um tile and a 37.53 um
 spine ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). `make handoff` writes
-the views for chip integration, described in
+release 1.1's views for chip integration, described in
 [doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-Measured by the release 1.0 run at commit `0d08d06`
+Measured by the release 1.1 run at commit `d16714c`
 ([runs/signoff.rst](runs/signoff.rst)) unless the row names another run of
-[runs/README.rst](runs/README.rst).
+[runs/README.rst](runs/README.rst). Release 1.0's figures are in
+[runs/release_1_0.rst](runs/release_1_0.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | sign-off: tile +20.6 ps, top +39.1 ps; flow: tile +13.6 ps, top +33.8 ps | release 1.0 |
-| Hold at FF | slack >= 0 | sign-off: tile +10.3 ps, top +4.7 ps; flow: tile +10.6 ps, top +5.5 ps | release 1.0 |
-| Flat timing across the hierarchy | slack >= 0 | setup at SS: inside tiles +10.7, spine +36.8, spine to tile +127.5, tile to spine +81.0 ps; hold at FF: +10.6, +5.5, +54.4, +17.1 ps | release 1.0 (own checks) |
-| Throughput | 16 x LANES = 32 scores a cycle | 32.000 | release 1.0, testbench `workload` |
-| Latency, last score of a block to its first probability | <= 30 cycles | 23 | release 1.0, testbench `workload` |
-| Instances a tile | about 24,000 | 22,601 synthesized, 25,623 placed | release 1.0 |
-| Instances at the top | about 15,000 (20,000 planned at two lanes) | 15,406 synthesized, 29,811 placed, besides the 16 tiles | release 1.0 |
-| Starting utilization | 58% tiles, 56% spine rows | 58.5% tile; 55.5% spine rows at the freeze, 54.4% since the spine's clock gates, in the frozen rows | release 1.0, `top_place`, `spine_clock_gating` |
-| Die | about 1.3:1, channels <= 10 um | 391.824 x 298.890 um (1.311), 2.16 um between tiles, 9.99 um spine channels | release 1.0 |
-| Bit slices, every lane register within 2 um of its slot | placed and routed | 1,580 of 1,580 at 0.000 um, placed and routed | release 1.0 |
-| SLVT share of instances | <= 25% | 0% at both levels (repair never needed SLVT) | release 1.0 (own checks) |
-| Static IR drop | <= 3% (2.5% top, 0.5% tile) | tile 0.21% over its M6 pins, top 2.36% fed at the bump sites | release 1.0 |
-| Idle power over full load | <= 15% | block 4.44% (9.0 of 202.6 mW at TT), top's own cells 28.4% | release 1.0 (own checks) |
+| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | sign-off: tile +17.4 ps, top +16.3 ps; flow: tile +13.0 ps, top +22.1 ps (release 1.0: sign-off +20.6 and +39.1 ps) | release 1.1 |
+| Hold at FF | slack >= 0 | sign-off: tile +10.7 ps, top +6.8 ps; flow: tile +10.8 ps, top +5.5 ps | release 1.1 |
+| Flat timing across the hierarchy | slack >= 0 | setup at SS: inside tiles +4.6, spine +18.5, spine to tile +28.6, tile to spine +27.7 ps; hold at FF: +10.8, +5.5, +54.4, +16.9 ps | release 1.1 (own checks) |
+| Leakage at TT under the workload, against release 1.0 | at least 40% less, tile and block (the ECO's target) | tile 0.00836 mW, down 41.0% from 0.01419 (sign-off); spine's own cells 0.00532 mW, down 50.2% from 0.01068 (sign-off); block down 41.5% (0.2377 to 0.1391 mW, spine and sixteen tiles) (own check: tile -41.0%, block -41.5%) | release 1.1 |
+| Leakage at SS (0.63 V, 100 C) under the workload, against release 1.0 | at least 35% less, tile and block (the ECO's target) | tile down 37.2%, block down 37.5% (1,485 uW from 2,375) | release 1.1 (own check) |
+| Total power at TT under the workload | not above release 1.0 (the ECO's target) | tile 6.664 mW (release 1.0: 6.746), block 120.07 mW (121.44) | release 1.1 |
+| Threshold voltage of the logic cells | (the ECO's method) | tile LVT 12,634 to 5,574, RVT 12,989 to 20,049; spine LVT 5,808 to 679, RVT 24,003 to 29,132; no cell moved, no wire changed | release 1.1 |
+| Throughput | 16 x LANES = 32 scores a cycle | 32.000 | release 1.1, testbench `workload` |
+| Latency, last score of a block to its first probability | <= 30 cycles | 23 | release 1.1, testbench `workload` |
+| Instances a tile | about 24,000 | 22,601 synthesized, 25,623 placed | release 1.0, unchanged by the ECO |
+| Instances at the top | about 15,000 (20,000 planned at two lanes) | 15,406 synthesized, 29,811 placed, besides the 16 tiles | release 1.0, unchanged by the ECO |
+| Starting utilization | 58% tiles, 56% spine rows | 58.5% tile; 55.5% spine rows at the freeze, 54.4% since the spine's clock gates, in the frozen rows | release 1.1 (placed databases), `top_place`, `spine_clock_gating` |
+| Die | about 1.3:1, channels <= 10 um | 391.824 x 298.890 um (1.311), 2.16 um between tiles, 9.99 um spine channels | release 1.1 |
+| Bit slices, every lane register within 2 um of its slot | placed and routed | 1,580 of 1,580 at 0.000 um, placed, routed and after the swap | release 1.1 |
+| SLVT share of instances | <= 25% | 0% at both levels | release 1.1 (own checks) |
+| Static IR drop | <= 3% (2.5% top, 0.5% tile) | tile 0.21% over its M6 pins, top 2.35% fed at the bump sites | release 1.1 |
+| Idle power over full load | <= 15% | block 4.42% (8.9 of 200.3 mW at TT), top's own cells 28.5% | release 1.1 (own checks) |
 | Clock gating | throughout | tiles and spine: 1,090 gates in the spine for 6,484 of its 6,620 flops | `spine_clock_gating` |
-| Mutants caught by the testbench | 26 of 30, and 14 of 20 in control logic | top: 29 of 30 and 18 of 20; tile: 25 of 30 (open) and 19 of 20 | release 1.0 |
-| Coverage, lines and branches | >= 90% | tile 100% and 100%, top 99.7% and 99.7% | release 1.0 |
-| Scan | every chain shifts | 33 chains of 1,847 to 1,848 flops at the top (185 on pclk), 2 of 1,646 in the tile | release 1.0 |
-| Sign-off at both levels | SIGNOFF PASS | tile OPEN (mutants), top OPEN (levels, with the tile) | release 1.0 |
+| Mutants caught by the testbench | 26 of 30, and 14 of 20 in control logic | top: 29 of 30 and 18 of 20; tile: 25 of 30 and 19 of 20 (open) | release 1.1 |
+| Coverage, lines and branches | >= 90% | tile 100% and 100%, top 99.7% and 99.7% | release 1.1 |
+| Scan | every chain shifts | 33 chains of 1,847 to 1,848 flops at the top (185 on pclk), 2 of 1,646 in the tile, on the swapped netlists | release 1.1 |
+| Sign-off at both levels | SIGNOFF PASS | tile OPEN (mutants), top OPEN (levels, with the tile) | release 1.1 |
 
 ## Running it
 
@@ -79,21 +97,29 @@ checks and the equivalence proof, synthesizes the top and proves its
 netlist, takes the top through placement with early sign-off at both
 levels, runs the scan shift and four-state reset simulations, and runs the
 fault cases of the project's own checks. `.ci/run` builds in a new, empty
-folder and removes it at the end; on a clean clone it took 16 minutes.
+folder and removes it at the end; on a clean clone of commit `d16714c`
+with an empty home folder it took 14 minutes (855 s), beside a full
+`make signoff` on the same machine.
 
     make signoff
 
-takes both levels from a clean checkout to GDS, the top on the routed
-tile's views (under 4 minutes of the 84 that the release run took), runs
-the sign-off command in full on each level, and then
-the scan shift, reset, flat timing, idle power, SLVT and utilization
-checks with their fault cases. Its last steps run `make handoff`, which
-writes the views of both levels for the chip (GDS, abstract, Liberty at SS
-and FF, netlist, SPEF and SDC of each mode) into `build/handoff`, reads
-each one back and lists them in its `MANIFEST.txt`, and `make
-handoff-fault`, which shows that the read-back refuses a cut Liberty, a cut
-GDS and an SDC with a `source` line. `make tile`, `make finish-tile` and
-the `top-*` targets build the levels one stage at a time.
+takes both levels from a clean checkout to GDS as release 1.0, the top on
+the routed tile's views, then runs the leakage ECO (`make eco`: the tile's
+swap, its views, the top's swap on them), the sign-off command in full on
+the ECO's configurations, and then the scan shift, reset, flat timing, idle
+power, SLVT, leakage and utilization checks with their fault cases on the
+swapped layouts. Its last steps run `make handoff`, which writes release
+1.1's views of both levels for the chip (GDS, abstract, Liberty at SS and
+FF, netlist, SPEF and SDC of each mode, slice and idle-power reports) into
+`build/handoff`, reads each one back and lists them in its `MANIFEST.txt`,
+and `make handoff-fault`, which shows that the read-back refuses a cut
+Liberty, a cut GDS and an SDC with a `source` line. `make tile`, `make
+finish-tile`, the `top-*` targets and `make eco` build the levels one stage
+at a time. After `make signoff`, release 1.0's configurations run on the
+same build with `signoff run signoff/smx_tile.toml` and `signoff run
+signoff/palmas_smx.toml`, and `make handoff-1.0` writes release 1.0's views
+into `build/handoff-1.0`. `make eco-guard-bands`, after those two sign-off
+runs, repeats the comparison that set the ECO's guard bands.
 
 The project needs the sign-off command `signoff` and the tools listed in
 [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts in
