@@ -16,7 +16,7 @@ top_equiv_inputs = rm -rf $(1) && mkdir -p $(1)/in && \
   cp $(TILE_VIEWS)/smx_tile_ss.lib $(1)/in/smx_tile_ss.lib && \
   cp -r $(dir $(TOP_NETLIST))hints $(1)/in/hints && \
   cd $(1) && $(SYNTH_EXE) ref --top palmas_smx $(foreach lib,$(TOP_LIBS_SS) in/smx_tile_ss.lib,--lib $(lib)) \
-    -o in/ref.v --findings in/ref.v.findings $(TOP_RTL) > ref.log 2>&1 || { tail -5 ref.log; exit 1; }
+    $(foreach define,$(SYNTH_DEFINES),-D $(define)) -o in/ref.v --findings in/ref.v.findings $(TOP_RTL) > ref.log 2>&1 || { tail -5 ref.log; exit 1; }
 
 # The RTL reads past the end of the probability FIFO's six entries, which
 # gives x (SV-276), and leaves x where a case statement matches no item.

@@ -6,9 +6,23 @@ SIGNOFF_EXE = signoff
 THREADS = 4
 BACKEND_THREADS = 8
 
+# GRADE
+# The 1250 grade's builds set these (Makefile, GRADE_1250): the RTL define
+# that selects its pipeline and the threshold voltages that its layout may
+# use. Synthesis maps to LVT and RVT in both grades.
+SYNTH_DEFINES ?=
+LAYOUT_VTS ?= LVT RVT
+
 # LIBRARIES AT THE SLOW CORNER
 ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBERTY = $(foreach vt,LVT RVT,\
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# The equivalence checks read every flavour that the layout may use.
+LAYOUT_LIBERTY = $(foreach vt,$(LAYOUT_VTS),\
   $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -25,7 +39,7 @@ CLOCK_GATE_DONT_USE = ICGx1_ASAP7_75t_L ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8
 
 # SYNTHESIS
 # synth_run(rtl files, sdc, output folder)
-synth_run = env SYNTH_TOP=smx_tile SYNTH_RTL="$(1)" SYNTH_SDC="$(2)" SYNTH_OUT="$(3)" \
+synth_run = env SYNTH_TOP=smx_tile SYNTH_RTL="$(1)" SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_SDC="$(2)" SYNTH_OUT="$(3)" \
   SYNTH_LIBERTY="$(SLOW_LIBERTY)" SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATE=$(CLOCK_GATE) \
   SYNTH_DONT_USE="$(PLATFORM_DONT_USE) $(FLOP_DONT_USE) $(CLOCK_GATE_DONT_USE)" \
   $(SYNTH_EXE) tools/synth.tcl > $(3)/synth.log 2>&1
@@ -34,8 +48,8 @@ synth_run = env SYNTH_TOP=smx_tile SYNTH_RTL="$(1)" SYNTH_SDC="$(2)" SYNTH_OUT="
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
 # Its stages run one at a time, also under a parallel make.
 flow_run = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/smx_tile/config.mk WORK_HOME=$(TILE_BUILD)/flow \
-  TILE_BUILD=$(TILE_BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD)/flow \
+  TILE_BUILD=$(TILE_BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) LAYOUT_VTS="$(LAYOUT_VTS)" \
   DONT_USE_CELLS="$(PLATFORM_DONT_USE) $(FLOP_DONT_USE) $(CLOCK_GATE_DONT_USE)" $(1)
 
 # GLOBAL ROUTE OVERFLOW
@@ -53,7 +67,7 @@ pnr_script = env $(3) $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1) > $(2) 
 # The checker refuses paths through links and inputs in its working folder,
 # so it runs in the real build folder with its inputs one folder below.
 # equiv_ref(rtl files, reference, extra options)
-equiv_ref = $(SYNTH_EXE) ref --top smx_tile $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) \
+equiv_ref = $(SYNTH_EXE) ref --top smx_tile $(foreach lib,$(LAYOUT_LIBERTY),--lib $(lib)) $(foreach define,$(SYNTH_DEFINES),-D $(define)) \
   -o $(2) --findings $(2).findings $(3) $(1)
 # equiv_job(job file, netlist, hints folder, extra lines)
 equiv_job = { \
@@ -62,7 +76,7 @@ equiv_job = { \
   echo "  - ['in/$(notdir $(2))', 'in/ref.v.boxes']"; \
   echo "verilog_design1_top: 'smx_tile'"; \
   echo "verilog_design2_top: 'smx_tile'"; \
-  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBERTY),'$(lib)'))]"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LAYOUT_LIBERTY),'$(lib)'))]"; \
   echo "mode: replace"; \
   echo "golden_x: free"; \
   echo "coarse_cells: true"; \

@@ -6,9 +6,9 @@ SIGNOFF_EXE ?= signoff
 # The stock flow's floorplan SDC has no rule of its own, so its make runs
 # one job at a time even where CI runs the levels side by side.
 TOP_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_BUILD)/orfs \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs \
   TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) LAYOUT_VTS="$(LAYOUT_VTS)" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-views top-synth top-floorplan top-place top-placed-def top-report top-picture top-gds-dedupe-fault \
@@ -29,7 +29,7 @@ $(TILE_VIEWS)/source.txt: FORCE
 
 $(TILE_VIEWS)/smx_tile_%.lib: $(TILE_DB) $(TILE_VIEWS)/smx_tile_view.sdc $(TOP_FLOW_DIR)/tile_views.tcl $(TILE_VIEWS)/source.txt
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_DB=$(TILE_DB) TILE_VIEW_SDC=$(TILE_VIEWS)/smx_tile_view.sdc \
-	TILE_VIEW_LIBS="$(call top_corner_libs,$(shell echo $* | tr a-z A-Z),LVT RVT)" \
+	TILE_VIEW_LIBS="$(call top_corner_libs,$(shell echo $* | tr a-z A-Z),$(LAYOUT_VTS))" \
 	TILE_VIEW_CORNER=$* TILE_VIEW_LIB=$@ TILE_VIEW_LEF=$(TILE_VIEWS)/smx_tile.lef TILE_SPEF=$(TILE_SPEF) \
 	$(PNR_EXE) -threads $(THREADS) -exit $(TOP_FLOW_DIR)/tile_views.tcl > $(TILE_VIEWS)/smx_tile_$*.log 2>&1
 
@@ -41,16 +41,21 @@ $(TILE_VIEWS)/smx_tile.gds: $(TILE_GDS) $(TILE_VIEWS)/source.txt
 top-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/smx_tile_$(corner).lib)
 
 # SYNTHESIS
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TILE_VIEWS)/smx_tile_ss.lib $(TILE_VIEWS)/smx_tile.lef $(PROJECT_ROOT)/tools/synth_top.tcl
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_BUILD)/defines.txt $(TILE_VIEWS)/smx_tile_ss.lib $(TILE_VIEWS)/smx_tile.lef $(PROJECT_ROOT)/tools/synth_top.tcl
 	rm -rf $(dir $@)stages $(dir $@)hints && mkdir -p $(dir $@)
 	cd $(PROJECT_ROOT) && $(SYNTH_EXE) $(PROJECT_ROOT)/tools/synth_top.tcl \
 	  threads $(THREADS) libs "$(TOP_LIBS_SS)" tech_lef $(TOP_TECH_LEF) cell_lefs "$(TOP_CELL_LEFS)" \
 	  tile_lib $(TILE_VIEWS)/smx_tile_ss.lib tile_lef $(TILE_VIEWS)/smx_tile.lef \
-	  rtl "$(TOP_RTL)" sdc $(TOP_SDC) netlist $@ \
+	  rtl "$(TOP_RTL)" defines "$(SYNTH_DEFINES)" sdc $(TOP_SDC) netlist $@ \
 	  stages $(dir $@)stages hints $(dir $@)hints > $(dir $@)/synth.log 2>&1
 	grep -E "FLOW-040|^cells" $(dir $@)/synth.log
 
 top-synth: $(TOP_NETLIST)
+
+# The define of the grade is kept in a stamp, so that a folder never mixes grades.
+$(TOP_BUILD)/defines.txt: FORCE
+	mkdir -p $(dir $@)
+	echo "$(SYNTH_DEFINES)" | cmp -s - $@ || echo "$(SYNTH_DEFINES)" > $@
 
 # LAYOUT
 # The stock flow is told that its synthesis results are old (-o), so a new
@@ -78,7 +83,7 @@ define top_stamp
 endef
 
 TOP_PLACE_SCRIPTS = $(addprefix $(TOP_FLOW_DIR)/,spine.tcl floorplan.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl pdn_edges.tcl \
-  scan_stitch.tcl config.mk)
+  scan_stitch.tcl config.mk) $(filter-out $(TOP_FLOW_DIR)/config.mk,$(TOP_CONFIG))
 
 $(TOP_STAMPS)/place.sum: FORCE
 	$(call top_stamp,place,$(TOP_PLACE_SCRIPTS))
@@ -154,7 +159,7 @@ top-placed-def: $(TOP_PLACED_DEF)
 
 top-report: $(TOP_RESULTS)/3_place.odb
 	TOP_DB=$< TOP_SDC=$(TOP_RESULTS)/3_place.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	TOP_LIBS="$(TOP_LIBS_SS) $(TILE_VIEWS)/smx_tile_ss.lib" \
+	TOP_LIBS="$(TOP_LAYOUT_LIBS_SS) $(TILE_VIEWS)/smx_tile_ss.lib" \
 	$(PNR_EXE) -threads $(THREADS) -exit $(TOP_FLOW_DIR)/report_place.tcl > $(TOP_BUILD)/report_place.log 2>&1
 	grep -A3 "^tns\|^Group" $(TOP_BUILD)/report_place.log
 
@@ -175,10 +180,10 @@ top-bumps: $(TOP_RESULTS)/2_floorplan.odb
 
 # EARLY SIGN-OFF
 top-early: $(TOP_NETLIST)
-	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run signoff/palmas_smx.toml --early $(TOP_NETLIST) --out $(TOP_EARLY)
+	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run $(SIGNOFF_TOP) --early $(TOP_NETLIST) --out $(TOP_EARLY)
 
 top-early-placed: $(TOP_PLACED_DEF)
-	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run signoff/palmas_smx.toml --early $(TOP_PLACED_DEF) --out $(TOP_EARLY)
+	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run $(SIGNOFF_TOP) --early $(TOP_PLACED_DEF) --out $(TOP_EARLY)
 
 FORCE:
 

@@ -16,7 +16,10 @@ set_keep_registers
 set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
 
 # DESIGN
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
+# The grade's define, where one is set, selects its pipeline.
+set defines {}
+foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+read_rtl -top $::env(SYNTH_TOP) {*}$defines {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # SYNTHESIS

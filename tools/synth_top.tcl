@@ -20,7 +20,9 @@ read_lef $setting(tile_lef)
 # one inferred gate for each enable, whose test enable the scan swap later
 # ties to scan_en.
 set_clock_gating -cells ICGx1_ASAP7_75t_R
-read_rtl -top palmas_smx {*}$setting(rtl)
+set defines {}
+foreach define $setting(defines) { lappend defines -define $define }
+read_rtl -top palmas_smx {*}$defines {*}$setting(rtl)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
