@@ -10,8 +10,9 @@ TILE_MODULES = smx_pkg smx_arith_pkg smx_lane_pkg smx_tile smx_tile_control smx_
   smx_scale_convert smx_tanh smx_reciprocal smx_cap_round smx_block_store smx_exp_fp8 smx_rescale \
   smx_row_sum smx_fp32_pack smx_shift_round
 TILE_RTL = $(foreach module,$(TILE_MODULES),$(RTL_DIR)/$(module).sv)
-FUNC_SDC = constraints/smx_tile_func.sdc
-TILE_CONFIG = flow/smx_tile/config.mk
+FUNC_SDC ?= constraints/smx_tile_func.sdc
+TILE_BASE_CONFIG = flow/smx_tile/config.mk
+TILE_CONFIG ?= $(TILE_BASE_CONFIG)
 
 .PHONY: all tile synth-tile synth-tile-lanes1 floorplan-tile place-tile check-floorplan-tile-fault \
   slice-report-tile slice-report-tile-fault check-floorplan-tile equiv-tile \
@@ -35,11 +36,14 @@ endef
 # config_part(heading): the hash of the config above that section heading.
 # Each stage reads the config only up to the next stage's settings, so that
 # a later stage's setting runs no earlier stage again.
-config_part = $(shell sed '/^\# $(1)$$/,$$d' $(TILE_CONFIG) | sha256sum | cut -c1-64)
+# A grade's config, which includes the base one and overrides settings
+# after it, counts for every stage.
+config_part = $(shell { sed '/^\# $(1)$$/,$$d' $(TILE_BASE_CONFIG); \
+  $(if $(filter-out $(TILE_BASE_CONFIG),$(TILE_CONFIG)),cat $(TILE_CONFIG);) } | sha256sum | cut -c1-64)
 
 # SYNTHESIS
 $(STAMPS)/synth.sum: FORCE
-	$(call stamp,synth,$(TILE_RTL) tools/synth.tcl tools/flow.mk $(FUNC_SDC),$(TILE_RTL))
+	$(call stamp,synth,$(TILE_RTL) tools/synth.tcl tools/flow.mk $(FUNC_SDC),$(TILE_RTL)$(if $(SYNTH_DEFINES), $(SYNTH_DEFINES)))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	rm -rf $(TILE_BUILD)/synth && mkdir -p $(TILE_BUILD)/synth
@@ -145,7 +149,7 @@ finish-tile: $(STAMPS)/finish.done
 
 # SLICE REPORT
 # slice-report-tile-fault moves one register in memory and must fail.
-config_value = $(shell sed -n 's/^export $(1) = //p' $(TILE_CONFIG))
+config_value = $(shell sed -n 's/^export $(1) = //p' $(TILE_BASE_CONFIG) $(filter-out $(TILE_BASE_CONFIG),$(TILE_CONFIG)) | tail -1)
 SLICE_SETTINGS = SLICE_TOLERANCE=$(call config_value,SLICE_TOLERANCE) \
   SLICE_REGISTER_PATTERN='$(call config_value,SLICE_REGISTER_PATTERN)'
 
@@ -174,7 +178,7 @@ tile-picture-final: $(STAMPS)/finish.done
 
 # FLOORPLAN CHECK
 # check-floorplan-tile-fault moves one pin in memory and must fail.
-CHECK_SETTINGS = DATABASE=$(RESULTS)/3_place.odb CONFIG=$(TILE_CONFIG) PACKAGE=$(RTL_DIR)/smx_pkg.sv
+CHECK_SETTINGS = DATABASE=$(RESULTS)/3_place.odb CONFIG=$(TILE_BASE_CONFIG) PACKAGE=$(RTL_DIR)/smx_pkg.sv
 
 check-floorplan-tile: $(STAMPS)/place.done
 	$(call pnr_script,scripts/check_floorplan.tcl,$(TILE_BUILD)/check_floorplan.log,$(CHECK_SETTINGS)) \
@@ -213,9 +217,10 @@ equiv-tile: $(STAMPS)/equiv_synth.done $(STAMPS)/equiv_place.done
 
 # EARLY SIGN-OFF
 SIGNOFF_TILE ?= signoff/smx_tile.toml
+SIGNOFF_EARLY_TILE ?= build/signoff-early-tile
 
 signoff-early-tile: $(STAMPS)/place.done
-	$(call signoff_early,$(SIGNOFF_TILE),$(PLACED_DEF),build/signoff-early-tile)
+	$(call signoff_early,$(SIGNOFF_TILE),$(PLACED_DEF),$(SIGNOFF_EARLY_TILE))
 
 clean-tile:
 	rm -rf $(TILE_BUILD)/synth $(TILE_BUILD)/lanes1 $(TILE_BUILD)/flow $(TILE_BUILD)/equiv $(STAMPS)
@@ -296,3 +301,4 @@ FORCE:
 -include tools/checks.mk
 -include tools/own_checks.mk
 -include tools/handoff.mk
+-include flow/grade_1250.mk

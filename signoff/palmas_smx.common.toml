@@ -1,16 +1,6 @@
 # The top's checks, settings and exceptions, shared by release 1.0's
 # configuration (palmas_smx.toml) and the leakage ECO's
 # (palmas_smx_leakage.toml). Each names its own tile views under [[macro]].
-design = "design.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/palmas_smx_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/palmas_smx_shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,5 +1,16 @@
 include = ["signoff/palmas_smx_leakage.limits.toml", "flow/palmas_smx/power_sources.toml", "signoff/palmas_smx.common.toml"]
 
+# The 1100 grade: its design file and its SDC of each mode.
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/palmas_smx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/palmas_smx_shift.sdc"]
+
 # Release 1.1: the top after the leakage ECO, a threshold-voltage swap on
 # release 1.0's routed database, timed on the swapped tile's views
 # (flow/eco/vt_swap.tcl).

@@ -1,15 +1,5 @@
 # The tile's checks, settings and exceptions, shared by release 1.0's
 # configuration (smx_tile.toml) and the leakage ECO's (smx_tile_leakage.toml).
-design = "designs/smx_tile.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/smx_tile_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/smx_tile_shift.sdc"]
-
 # Port budgets of the tile, derived from the top's floorplan (see the
 # floorplan note): inputs come from spine registers up to 330 um away,
 # outputs go to the east stage registers.

@@ -1,5 +1,16 @@
 include = ["signoff/smx_tile.limits.toml", "signoff/smx_tile.common.toml"]
 
+# The 1100 grade: its design file and its SDC of each mode.
+design = "designs/smx_tile.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/smx_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smx_tile_shift.sdc"]
+
 # Release 1.0: the routed tile.
 [files]
 synth = "build/tile/synth/smx_tile.v"

@@ -1,5 +1,16 @@
 include = ["signoff/smx_tile_leakage.limits.toml", "signoff/smx_tile.common.toml"]
 
+# The 1100 grade: its design file and its SDC of each mode.
+design = "designs/smx_tile.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/smx_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smx_tile_shift.sdc"]
+
 # Release 1.1: the tile after the leakage ECO, a threshold-voltage swap on
 # release 1.0's routed database (flow/eco/vt_swap.tcl).
 [files]

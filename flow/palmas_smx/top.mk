@@ -8,6 +8,7 @@ THREADS ?= 4
 TOP_RTL ?= $(PROJECT_ROOT)/rtl/smx_pkg.sv $(PROJECT_ROOT)/rtl/smx_arith_pkg.sv \
   $(sort $(filter-out %/smx_pkg.sv %/smx_arith_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*_pkg.sv))) \
   $(sort $(filter-out %_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+TOP_CONFIG ?= $(TOP_FLOW_DIR)/config.mk
 TOP_SDC ?= $(PROJECT_ROOT)/constraints/palmas_smx_func.sdc
 TOP_SDC_SHIFT ?= $(PROJECT_ROOT)/constraints/palmas_smx_shift.sdc
 
@@ -33,7 +34,10 @@ top_corner_libs = $(foreach vt,$(2),\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+# Synthesis maps to LVT and RVT; the layout may use the flavours of its grade.
+LAYOUT_VTS ?= LVT RVT
 TOP_LIBS_SS := $(call top_corner_libs,SS,LVT RVT)
+TOP_LAYOUT_LIBS_SS := $(call top_corner_libs,SS,$(LAYOUT_VTS))
 TOP_CELL_LEFS := $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 TOP_TECH_LEF := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef
 
@@ -42,6 +46,7 @@ TOP_NETLIST := $(TOP_BUILD)/synth/palmas_smx.v
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/palmas_smx/base
 TOP_PLACED_DEF := $(TOP_BUILD)/palmas_smx_placed.def
 TOP_EARLY ?= $(PROJECT_ROOT)/build/signoff-early-top
+SIGNOFF_TOP ?= signoff/palmas_smx.toml
 
 # RULES
 include $(PROJECT_ROOT)/tools/flow_top.mk

@@ -1,0 +1,9 @@
+# The 1250 grade of the top: the 1100 grade's settings, with the grade's
+# SDC and the threshold voltages that its layout may use (LAYOUT_VTS, from
+# the Makefile). Hooks and scripts are shared.
+include $(dir $(lastword $(MAKEFILE_LIST)))../palmas_smx/config.mk
+
+# DESIGN
+export SDC_FILE = $(PROJECT_ROOT)/constraints/palmas_smx_1250_func.sdc
+export TOP_SDC = $(PROJECT_ROOT)/constraints/palmas_smx_1250_func.sdc
+export ASAP7_USE_VT = RVT $(filter-out RVT,$(LAYOUT_VTS))
