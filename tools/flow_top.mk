@@ -49,6 +49,8 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_BUILD)/defines.txt $(TILE_VIEWS)/smx
 	  rtl "$(TOP_RTL)" defines "$(SYNTH_DEFINES)" sdc $(TOP_SDC) netlist $@ \
 	  stages $(dir $@)stages hints $(dir $@)hints > $(dir $@)/synth.log 2>&1
 	grep -E "FLOW-040|^cells" $(dir $@)/synth.log
+	$(call release_digest,$@,top-on-$(if $(filter 6_final,$(TILE_STAGE)),routed,$(if $(filter 3_place,$(TILE_STAGE)),placed,$(TILE_STAGE)))-tile) \
+	  || { rm -f $@; exit 1; }
 
 top-synth: $(TOP_NETLIST)
 

@@ -218,3 +218,24 @@ handoff-fault:
 	! $(MAKE) --no-print-directory handoff-timing-smx_tile-func HANDOFF_TILE=$(HANDOFF_FAULT)/smx_tile \
 	  HANDOFF_CHECKS=$(HANDOFF_FAULT)/checks HANDOFF_WORK=$(HANDOFF_FAULT) > $(HANDOFF_FAULT)/timing.log 2>&1
 	grep -h '^FAIL' $(HANDOFF_FAULT)/checks/smx_tile_func.txt
+
+# RELEASE 1.1'S PIN CONTRACT
+# The LEF of each level as make handoff writes it for release 1.1, rebuilt
+# from this checkout without the writer's banner line, for the 1100
+# configurations' [[rebuilt]] check against release/1.1/*.lef.
+RELEASE_LEF_DIR = $(CURDIR)/build/release-lef
+
+.PHONY: release-lef
+
+release-lef:
+	$(call handoff_need,$(addprefix $(TOP_ECO_RESULTS)/6_final,.odb .spef) $(TILE_ECO_VIEWS)/smx_tile.lef \
+	  $(TILE_ECO_VIEWS)/smx_tile_ss.lib)
+	rm -rf $(RELEASE_LEF_DIR) && mkdir -p $(RELEASE_LEF_DIR)/work
+	grep -v set_driving_cell $(TOP_SDC) > $(RELEASE_LEF_DIR)/work/palmas_smx_view.sdc
+	$(call handoff_run,$(RELEASE_LEF_DIR)/work/palmas_smx_ss.log,\
+	  env VIEW_DB=$(TOP_ECO_RESULTS)/6_final.odb VIEW_LIBS="$(call handoff_libs,ss) $(TILE_ECO_VIEWS)/smx_tile_ss.lib" \
+	  VIEW_SDC=$(RELEASE_LEF_DIR)/work/palmas_smx_view.sdc VIEW_SPEF=$(TOP_ECO_RESULTS)/6_final.spef VIEW_CORNER=ss \
+	  VIEW_LIB=$(RELEASE_LEF_DIR)/work/palmas_smx_ss.lib VIEW_LEF=$(RELEASE_LEF_DIR)/work/palmas_smx.lef \
+	  $(PNR_EXE) -no_init -threads $(THREADS) -exit $(HANDOFF_FLOW)/top_views.tcl)
+	grep -v '^# generated-by:' $(RELEASE_LEF_DIR)/work/palmas_smx.lef > $(RELEASE_LEF_DIR)/palmas_smx.lef
+	grep -v '^# generated-by:' $(TILE_ECO_VIEWS)/smx_tile.lef > $(RELEASE_LEF_DIR)/smx_tile.lef
