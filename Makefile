@@ -14,6 +14,7 @@ FUNC_SDC ?= constraints/smx_tile_func.sdc
 TILE_BASE_CONFIG = flow/smx_tile/config.mk
 TILE_CONFIG ?= $(TILE_BASE_CONFIG)
 
+.PHONY: netlist-digest-fault
 .PHONY: all tile synth-tile synth-tile-lanes1 floorplan-tile place-tile check-floorplan-tile-fault \
   slice-report-tile slice-report-tile-fault check-floorplan-tile equiv-tile \
   signoff-early-tile clean-tile cts-tile grt-tile route-tile finish-tile slice-report-tile-routed \
@@ -41,6 +42,21 @@ endef
 config_part = $(shell { sed '/^\# $(1)$$/,$$d' $(TILE_BASE_CONFIG); \
   $(if $(filter-out $(TILE_BASE_CONFIG),$(TILE_CONFIG)),cat $(TILE_CONFIG);) } | sha256sum | cut -c1-64)
 
+# RELEASE 1.1'S NETLISTS
+# Whenever the 1100 grade is synthesized, its netlist must equal release
+# 1.1's byte for byte, so that a change made for another grade cannot
+# reach the released logic. release_digest(netlist, kind)
+RELEASE_1_1_DIGESTS = $(CURDIR)/release/1.1/netlists.sha256
+release_digest = $(if $(SYNTH_DEFINES),echo "netlist digest: a build with $(SYNTH_DEFINES) is not the 1100 grade; not compared",\
+  $(CURDIR)/scripts/netlist_digest.sh $(1) $(2) $(RELEASE_1_1_DIGESTS))
+
+# The fault changes one character of a copy of the tile's netlist.
+netlist-digest-fault: $(STAMPS)/synth.done
+	sed '0,/wire /s/wire /wire  /' $(TILE_BUILD)/synth/smx_tile.v > $(TILE_BUILD)/digest_fault.v
+	! cmp -s $(TILE_BUILD)/synth/smx_tile.v $(TILE_BUILD)/digest_fault.v
+	! scripts/netlist_digest.sh $(TILE_BUILD)/digest_fault.v tile $(RELEASE_1_1_DIGESTS)
+	rm -f $(TILE_BUILD)/digest_fault.v
+
 # SYNTHESIS
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,synth,$(TILE_RTL) tools/synth.tcl tools/flow.mk $(FUNC_SDC),$(TILE_RTL)$(if $(SYNTH_DEFINES), $(SYNTH_DEFINES)))
@@ -49,6 +65,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	rm -rf $(TILE_BUILD)/synth && mkdir -p $(TILE_BUILD)/synth
 	$(call synth_run,$(abspath $(TILE_RTL)),$(abspath $(FUNC_SDC)),$(TILE_BUILD)/synth)
 	cat $(TILE_BUILD)/synth/count.txt
+	$(call release_digest,$(TILE_BUILD)/synth/smx_tile.v,tile)
 	$(call flow_run,do-yosys do-1_synth)
 	touch $@
 
@@ -260,7 +277,7 @@ ci-layout:
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top
 
 ci-faults: slice-report-tile-fault check-floorplan-tile-fault scan-shift-tile-fault reset-sim-fault \
-  flat-timing-ss-fault vt-share-fault utilization-fault equiv-top-fault
+  flat-timing-ss-fault vt-share-fault utilization-fault equiv-top-fault netlist-digest-fault
 
 # FULL SIGN-OFF
 # Both levels to GDS as release 1.0, the top on the routed tile's views;
@@ -276,7 +293,7 @@ OWN_ROUTED_CHECKS = flat-timing-ss flat-timing-ff power-ratio vt-share leakage-r
 SIGNOFF_STEPS = \
   "tile layout:$(MAKE) --no-print-directory finish-tile slice-report-tile slice-report-tile-routed tile-picture-final" \
   "top layout:$(MAKE) --no-print-directory equiv-top top-finish top-gds-dedupe-fault top-picture-final TILE_STAGE=6_final" \
-  "leakage ECO:$(MAKE) --no-print-directory eco slice-report-tile-leakage" \
+  "leakage ECO:$(MAKE) --no-print-directory eco slice-report-tile-leakage release-lef netlist-digest-fault" \
   "tile sign-off:signoff run signoff/smx_tile_leakage.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
   "top sign-off:signoff run signoff/palmas_smx_leakage.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
   "scan shift:$(MAKE) --no-print-directory scan-shift-tile scan-shift-top SCAN_STAGE=6_final SCAN_VARIANT=leakage" \

@@ -48,3 +48,9 @@ max = 0.006410
 [[goal]]
 figure = "power_mw"
 max = 121.4405
+
+# Release 1.1's LEF is the chip's contract for pins and outline: the LEF
+# rebuilt from this checkout (make release-lef) must equal the committed one.
+[[rebuilt]]
+committed = "release/1.1/palmas_smx.lef"
+built = "build/release-lef/palmas_smx.lef"

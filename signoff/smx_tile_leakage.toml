@@ -36,3 +36,9 @@ max = 0.008512
 [[goal]]
 figure = "power_mw"
 max = 6.7463
+
+# Release 1.1's LEF is the chip's contract for pins and outline: the LEF
+# rebuilt from this checkout (make release-lef) must equal the committed one.
+[[rebuilt]]
+committed = "release/1.1/smx_tile.lef"
+built = "build/release-lef/smx_tile.lef"
