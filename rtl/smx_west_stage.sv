@@ -55,6 +55,24 @@ module smx_west_stage
   // READY
   // Ready stays high while at most one beat waits, so a stall that reaches
   // this stage finds room for the beat taken in its cycle and the next one.
+`ifdef SMX_GRADE_1250
+  // At 800 ps score_valid arrives too late for the count's adder, so the
+  // next ready is formed for both of its values and score_valid selects.
+  logic [1:0] count_if_taken;
+  logic [1:0] count_if_idle;
+
+  assign count_if_taken = skid_count + 2'(score_ready && !(advance && skid_empty)) - 2'(skid_pop);
+  assign count_if_idle  = skid_count - 2'(skid_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      score_ready <= 1'b0;
+    end else begin
+      score_ready <= score_valid ? (accept_next && (count_if_taken <= 2'd1))
+                                 : (accept_next && (count_if_idle <= 2'd1));
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (reset) begin
       score_ready <= 1'b0;
@@ -62,6 +80,7 @@ module smx_west_stage
       score_ready <= accept_next && (skid_count_next <= 2'd1);
     end
   end
+`endif
 
   // SKID BUFFER
   // The entry at skid_write_ptr is free whenever score_ready is high, so
