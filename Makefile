@@ -248,10 +248,12 @@ clean-tile:
 CI_OUT = build/ci
 CI_JOBS ?= 4
 
-.PHONY: ci ci-model ci-lane ci-bench ci-function-tile ci-function-top ci-layout ci-faults signoff
+.PHONY: ci ci-model ci-lane ci-bench ci-function-tile ci-function-top ci-layout ci-faults signoff \
+  ci-function-tile-1250 ci-function-top-1250 ci-layout-1250
 
 ci: ci-model ci-lane ci-bench
-	$(MAKE) --no-print-directory -j 3 ci-function-tile ci-function-top ci-layout
+	$(MAKE) --no-print-directory -j 6 ci-function-tile ci-function-top ci-function-tile-1250 ci-function-top-1250 \
+	  ci-layout ci-layout-1250
 	$(MAKE) --no-print-directory ci-faults
 
 ci-model:
@@ -270,6 +272,17 @@ ci-function-tile:
 
 ci-function-top:
 	signoff run signoff/palmas_smx.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function-top
+
+ci-function-tile-1250:
+	signoff run signoff/smx_tile_1250.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function-tile-1250
+
+ci-function-top-1250:
+	signoff run signoff/palmas_smx_1250.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function-top-1250
+
+# The 1250 grade's tile through placement, with its equivalence proofs and
+# early sign-off.
+ci-layout-1250:
+	$(MAKE) --no-print-directory tile $(GRADE_1250)
 
 ci-layout:
 	$(MAKE) --no-print-directory tile reset-sim

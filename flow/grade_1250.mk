@@ -33,3 +33,21 @@ grade-1250-trial-top: grade-1250-trial-tile
 	$(MAKE) --no-print-directory top-views top-synth top-place $(GRADE_1250_TRIAL)
 
 grade-1250-trial: grade-1250-trial-top
+
+# THE GRADE THROUGH PLACEMENT
+.PHONY: grade-1250-place grade-1250-place-tile
+
+grade-1250-place-tile:
+	$(MAKE) --no-print-directory place-tile $(GRADE_1250)
+
+grade-1250-place: grade-1250-place-tile
+	$(MAKE) --no-print-directory top-views top-synth top-place $(GRADE_1250)
+
+# THE GRADE TO GDS
+.PHONY: grade-1250-tile grade-1250-top
+
+grade-1250-tile:
+	$(MAKE) --no-print-directory finish-tile slice-report-tile slice-report-tile-routed $(GRADE_1250)
+
+grade-1250-top: grade-1250-tile
+	$(MAKE) --no-print-directory equiv-top top-finish TILE_STAGE=6_final $(GRADE_1250)

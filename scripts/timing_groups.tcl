@@ -37,9 +37,7 @@ proc tile_group {start end} {
   if {$start_port && $start eq "stall_in"} { return "stall input to the stall copy" }
   if {$start_port} { return "inputs to registers" }
   if {$end_port} { return "registers to outputs" }
-  if {[string match *s13_block_max* $start] && [string match *s13_block_max* $end]} {
-    return "block maximum loop"
-  }
+  if {[regexp {/SI$} $end]} { return "scan inputs" }
   if {[regexp {/(ENA|E)$} $end] && [string match *u_gate_* $end]} { return "root gate enables" }
   if {[regexp {/ENA$} $end]} { return "section gate enables" }
   if {[regexp {\.s([0-9][0-9])_} $end -> stage]} { return "stage s$stage" }
@@ -56,6 +54,7 @@ proc top_group {start end} {
   if {$start_port && $start eq "prob_ready"} { return "prob_ready to the east output register" }
   if {$start_port} { return "other inputs" }
   if {$end_port} { return "registers to outputs" }
+  if {[regexp {/SI$} $end]} { return "scan inputs" }
   if {$end_tile && [regexp {/stall_in$} $end]} { return "stall to the tiles" }
   if {$end_tile} { return "spine to tile" }
   if {$start_tile} { return "tile to the east staging" }
@@ -123,6 +122,24 @@ foreach item [lsort -real -index 0 $order] {
   set group [lindex $item 1]
   puts $report [format "%-46s %8d %8d %9.1f %11.1f  %s" $group $count($group) $failing($group) \
     $worst($group) $tns($group) $worst_path($group)]
+}
+# BLOCK MAXIMUM LOOP
+# The compare and select into the block maximum register stays a one-cycle
+# loop. Synthesis puts the compare on the register's clock gate enable, so
+# the loop runs from the register to its own D or to a gate's enable.
+if {$::env(LEVEL) eq "tile"} {
+  set flops [get_cells *s13_block_max*]
+  set gates [get_cells -filter "ref_name =~ ICG*" *]
+  set loop [find_timing_paths -path_delay max -from [get_pins -of_objects $flops -filter "name == CLK"] \
+    -to [concat [get_pins -of_objects $flops -filter "name == D"] [get_pins -of_objects $gates -filter "name == ENA"]] \
+    -group_path_count 1]
+  if {[llength $loop] != 1} {
+    puts "FAIL: no path of the block maximum loop"
+    exit 1
+  }
+  set path_end [lindex $loop 0]
+  puts $report [format "\nblock maximum loop: worst %.1f ps, %s -> %s" [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
 puts $report "\nworst setup slack [format %.1f [sta::worst_slack -max]] ps"
 puts $report "total negative setup slack [format %.1f [sta::total_negative_slack -max]] ps"
