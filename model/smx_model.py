@@ -338,6 +338,95 @@ def run_pass(scores, key_len, scale_bits, cap_bits):
     return pass_from_capped(capped_rows, key_len)
 
 
+# TILE PINS
+STORE_EMPTY = -2 ** (W.CAPPED_INTEGER + W.CAPPED_FRACTION - 1)
+
+
+def tile_stream(beats, lanes):
+    """Outputs of one smx_tile for a sequence of beats at its own pins.
+
+    This covers sequences that the top never sends, so it stands beside
+    run_pass and does not follow the specification's pass function.  Each
+    beat is a dict with column, mask, first, last, scale, cap and scores
+    (one FP32 code a lane).  The tile keeps no pass or column count:
+
+    * a block is the run of beats up to and including one with column 15,
+      and that beat's first and last flags are the block's;
+    * the block maximum starts again at every beat with column 0 (at the
+      most negative Q7.9 code when it is masked) and then takes every
+      unmasked beat, while the store keeps the last beat written to each
+      column with its mask;
+    * the running maximum, r and the row sum then follow the pass function,
+      with the drain reading the store.
+
+    A column that is written twice in a block can therefore leave a block
+    maximum that no stored entry holds, so that no p is 1.0 and the row sum
+    ends below 1.0.  Every block must start with column 0 and write all
+    sixteen columns, which the function checks.  SCALE and CAP must not
+    change while earlier beats are still in the lanes, which it cannot
+    check, and CAP must stay below 2^14, above which the tile stops
+    shifting its product.
+    Returns the probability beats as (first, last, codes) and the statistics
+    words as (kind, words), in the order in which the tile presents them.
+    """
+    prob, stat = [], []
+    running = [None] * lanes
+    row_sum = [0] * lanes
+    block_max = [STORE_EMPTY] * lanes
+    store = {}
+    block_start = True
+    in_pass = False
+    for beat in beats:
+        column = beat["column"]
+        assert not block_start or column == 0, "a block starts with column 0"
+        assert (beat["cap"] >> 7) & 0xFF < 141, "CAP below 2^14"
+        block_start = False
+        for lane in range(lanes):
+            capped = capped_score(beat["scores"][lane], beat["scale"], beat["cap"] & 0x7FFF)
+            if column == 0:
+                block_max[lane] = STORE_EMPTY if beat["mask"] else capped
+            elif not beat["mask"] and capped > block_max[lane]:
+                block_max[lane] = capped
+            store[lane, column] = (capped, beat["mask"])
+        if column != 15:
+            continue
+
+        # swap and drain
+        assert len(store) == 16 * lanes, "every column is written in every block"
+        first, last = beat["first"], beat["last"]
+        assert first or in_pass, "a pass starts with a first block"
+        rescale_words, probs = [], [[0] * lanes for _ in range(16)]
+        for lane in range(lanes):
+            if first:
+                rescale_code = 0x0000
+                running[lane] = block_max[lane]
+            else:
+                rise = max(block_max[lane] - running[lane], 0)
+                rescale_code = rescale_bf16(-rise)
+                running[lane] += rise
+            rescale_words.append(rescale_code)
+            block_sum = 0
+            for entry_column in range(16):
+                capped, masked = store[lane, entry_column]
+                if not masked:
+                    assert capped <= running[lane]
+                    probs[entry_column][lane] = exp_fp8(capped - running[lane])
+                    block_sum += fp8_units(probs[entry_column][lane])
+            row_sum[lane] = row_sum_step(row_sum[lane], rescale_code, block_sum)
+        stat.append((0, rescale_words))
+        for entry_column in range(16):
+            prob.append((int(first and entry_column == 0), int(last and entry_column == 15), probs[entry_column]))
+        if last:
+            sums = [fp32_from_fixed(value, -LSF) for value in row_sum]
+            stat.append((1, [word >> 16 for word in sums]))
+            stat.append((2, [word & 0xFFFF for word in sums]))
+        in_pass = not last
+        store = {}
+        block_start = True
+    assert block_start, "the stream ends on a block boundary"
+    return {"prob": prob, "stat": stat}
+
+
 # FLOAT64 REFERENCE
 def _fp32_float(bits):
     """FP32 with a zero exponent field read as zero."""
@@ -525,6 +614,21 @@ def selftest():
     got = fp32_value(pass_seventeen["sum"][0])
     if abs(got / reference - 1) > 0.05:
         failures.append(f"KEY_LEN 17 sum {got} against {reference}")
+
+    # tile pins against the pass function
+    generator = random.Random(11)
+    scores = [[fp32_code(generator.uniform(-6.0, 6.0)) for _ in range(48)] for _ in range(2)]
+    for key_len in (1, 16, 17, 48):
+        expected = run_pass(scores, key_len, scale_one, cap_max)
+        blocks = (key_len + 15) // 16
+        beats = [{"column": column % 16, "mask": int(column >= key_len), "first": int(column < 16),
+                  "last": int(column >= 16 * blocks - 16), "scale": scale_one, "cap": cap_max,
+                  "scores": [scores[row][min(column, 47)] for row in range(2)]} for column in range(16 * blocks)]
+        got = tile_stream(beats, 2)
+        check(f"tile pins KEY_LEN {key_len} prob", [beat[2] for beat in got["prob"]], expected["prob"])
+        check(f"tile pins KEY_LEN {key_len} rescale", [word[1] for word in got["stat"] if word[0] == 0], expected["rescale"])
+        sums = [(high << 16) | low for high, low in zip(got["stat"][-2][1], got["stat"][-1][1])]
+        check(f"tile pins KEY_LEN {key_len} sum", sums, expected["sum"])
 
     for failure in failures:
         print("FAIL", failure)
