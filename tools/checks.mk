@@ -12,7 +12,7 @@ sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads $(CHECK_THREADS) 
 .PHONY: scan-shift-tile scan-shift-tile-fault scan-shift-top reset-sim reset-sim-fault
 
 # GATE MODELS
-# The kit's models at both threshold voltages, with a delay on flop outputs.
+# The kit's models at every threshold voltage, with a delay on flop outputs.
 $(GATE_MODELS)/models.done: tests/scan/cell_models.py
 	python3 tests/scan/cell_models.py --models $(CELL_MODELS) --out $(GATE_MODELS)
 	touch $@
@@ -103,7 +103,8 @@ RESET_CELLS = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # reset_files(rtl files, folder)
 reset_files = mkdir -p $(2) && printf '%s\n' $(1) tests/reset/reset_tb.sv "-v $(RESET_CELLS)" > $(2)/files.f
-reset_sim = $(call sim_run,$(1)/files.f,reset_tb,$(1)/sim.log,)
+RESET_SIM_OPTIONS ?=
+reset_sim = $(call sim_run,$(1)/files.f,reset_tb,$(1)/sim.log,$(RESET_SIM_OPTIONS))
 
 reset-sim:
 	$(call reset_files,$(RESET_RTL),$(CHECKS_BUILD)/reset)

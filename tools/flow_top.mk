@@ -132,7 +132,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
 # its own copies of the same library and via cells, so each of their shapes
 # stands twice; gds_dedupe.py keeps one and checks the kit's cells.
 TOP_KIT_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
-  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(if $(filter SLVT,$(LAYOUT_VTS)),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds)
 top_gds_dedupe = $(if $(PYTHON_EXE),,$(error PYTHON_EXE must name a Python with the klayout module)) \
   $(PYTHON_EXE) $(TOP_FLOW_DIR)/gds_dedupe.py $(1) palmas_smx $(TOP_KIT_GDS)
 
@@ -173,7 +174,7 @@ top-picture: $(TOP_PLACED_DEF)
 
 top-picture-final: $(TOP_RESULTS)/6_final.gds
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_LEF=$(TILE_VIEWS)/smx_tile.lef TOP_DEF=$(TOP_RESULTS)/6_final.def \
-	TOP_PICTURE=$(PROJECT_ROOT)/doc/images/palmas_smx_routed.png QT_QPA_PLATFORM=offscreen \
+	TOP_PICTURE=$(or $(TOP_PICTURE_FILE),$(PROJECT_ROOT)/doc/images/palmas_smx_routed.png) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit $(TOP_FLOW_DIR)/picture.tcl > $(TOP_BUILD)/picture_final.log 2>&1
 
 # POWER SOURCES

@@ -10,6 +10,7 @@ HANDOFF_DIR ?= $(CURDIR)/build/handoff
 # results, by default; release 1.0's, the routed ones, with the settings of
 # RELEASE_1_0_HANDOFF (flow/eco/eco.mk).
 HANDOFF_RELEASE ?= 1.1
+HANDOFF_GRADE ?= 1100
 HANDOFF_VARIANT ?= $(ECO_VARIANT)
 HANDOFF_TILE_RESULTS ?= $(TILE_ECO_RESULTS)
 HANDOFF_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
@@ -32,8 +33,8 @@ HANDOFF_TILE_COUNT = $(shell sed -n 's/.*TILES *= *\([0-9]*\).*/\1/p' $(RTL_DIR)
 HANDOFF_LAYOUT_EXE = openroad
 HANDOFF_TIMER_EXE = sta
 
-# handoff_libs(corner): the kit's LVT and RVT libraries at ss or ff
-handoff_libs = $(call top_corner_libs,$(if $(filter ss,$(1)),SS,FF),LVT RVT)
+# handoff_libs(corner): the kit's libraries of the layout's flavours at ss or ff
+handoff_libs = $(call top_corner_libs,$(if $(filter ss,$(1)),SS,FF),$(LAYOUT_VTS))
 handoff_need = @for file in $(1); do test -s $$file || { echo "hand-off: missing $$file"; exit 1; }; done
 # handoff_run(log, command): the command's log is shown when it fails
 handoff_run = $(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
@@ -57,6 +58,7 @@ handoff:
 	  --built handoff-reports $(HANDOFF_REPORTS) --rc-rules $(HANDOFF_RC_RULES) \
 	  --input 'routed tile=$(HANDOFF_TILE_RESULTS)' --input 'routed top=$(HANDOFF_TOP_RESULTS)' \
 	  --input "top's tile views=$(HANDOFF_TILE_VIEWS)" --release $(HANDOFF_RELEASE) --variant $(HANDOFF_VARIANT) \
+	  --grade $(HANDOFF_GRADE) \
 	  --input 'placed slice report=$(HANDOFF_SLICE_PLACED_LOG)' \
 	  --input 'routed slice report=$(HANDOFF_SLICE_ROUTED_LOG)' --input 'idle power=$(HANDOFF_POWER_LOG)' \
 	  $$(for level in smx_tile palmas_smx; do \
