@@ -57,6 +57,12 @@ for {set step 0} {$step < 60} {incr step} {
 set height $high
 set width [tile_width $height]
 
+# A grade that is a drop-in for a released tile keeps its outline, whatever
+# its own cell area would give.
+if {[info exists ::env(TILE_OUTLINE)] && $::env(TILE_OUTLINE) ne ""} {
+  lassign $::env(TILE_OUTLINE) width height
+}
+
 # SNAP TO THE COLUMN GRID AND ROWS
 # The top puts tiles on its column grid, so the tile's pins meet the top's
 # tracks in either orientation.
@@ -79,6 +85,10 @@ puts [format "Tile outline: %d cells, %d flops, cell area with scan %.1f um2" \
   [llength [$block getInsts]] $flops $cell_area]
 puts [format "Tile outline: core %.1f um2 at %s%%, die %.3f x %.3f um, core %.3f x %.3f um" \
   $core_area $::env(TILE_UTILIZATION) $die_width $die_height $core_width $core_height]
+if {[info exists ::env(TILE_OUTLINE)] && $::env(TILE_OUTLINE) ne ""} {
+  puts [format "Tile outline: held at %s um, cell area with scan at %.1f%% of the core" \
+    $::env(TILE_OUTLINE) [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+}
 set top_width [expr {($columns - 1) * $pitch + $die_width}]
 set top_height [expr {$rows * $die_height + $spine}]
 puts [format "Tile outline: column pitch %.3f um, top die %.3f x %.3f um, aspect %.3f" \

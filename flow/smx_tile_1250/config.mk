@@ -7,3 +7,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../smx_tile/config.mk
 export SDC_FILE = $(PROJECT_ROOT)/constraints/smx_tile_1250_func.sdc
 export TILE_SDC = $(PROJECT_ROOT)/constraints/smx_tile_1250_func.sdc
 export ASAP7_USE_VT = RVT $(filter-out RVT,$(LAYOUT_VTS))
+
+# FLOORPLAN
+# The grade is a drop-in for release 1.1's tile, so it keeps that outline
+# (die 47.088 x 130.680 um) instead of the one its cell area gives.
+export TILE_OUTLINE = 47.088 130.680
