@@ -7,3 +7,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../palmas_smx/config.mk
 export SDC_FILE = $(PROJECT_ROOT)/constraints/palmas_smx_1250_func.sdc
 export TOP_SDC = $(PROJECT_ROOT)/constraints/palmas_smx_1250_func.sdc
 export ASAP7_USE_VT = RVT $(filter-out RVT,$(LAYOUT_VTS))
+
+# POWER
+# At 800 ps the rails at the ends of the spine dropped the most (2.97% at
+# the west end), 80% of it along the 14.3 um of rail from the first inner
+# stack of their net to the die edge. A stack 5 um from each edge shortens
+# that run (runs/grade_1250_grid.rst).
+export PDN_END_STACK = 5
