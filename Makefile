@@ -189,7 +189,7 @@ slice-report-tile-routed: $(STAMPS)/finish.done
 # OpenROAD draws the routed tile from its final DEF.
 tile-picture-final: $(STAMPS)/finish.done
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_DEF=$(RESULTS)/6_final.def \
-	TILE_PICTURE=$(CURDIR)/doc/images/smx_tile_routed.png QT_QPA_PLATFORM=offscreen \
+	TILE_PICTURE=$(or $(TILE_PICTURE_FILE),$(CURDIR)/doc/images/smx_tile_routed.png) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/smx_tile/picture.tcl > $(TILE_BUILD)/picture_final.log 2>&1 \
 	  || { tail -5 $(TILE_BUILD)/picture_final.log; exit 1; }
 
@@ -296,7 +296,8 @@ ci-faults: slice-report-tile-fault check-floorplan-tile-fault scan-shift-tile-fa
 # Both levels to GDS as release 1.0, the top on the routed tile's views;
 # then the leakage ECO of each level (release 1.1), the sign-off command on
 # the ECO's configurations, the checks of our own on the swapped layouts,
-# and release 1.1's hand-off. Every step runs, and the target fails at the
+# and release 1.1's hand-off. Then the same for the 1250 grade (release
+# 1.2) in its own build folders (flow/grade_1250.mk). Every step runs, and the target fails at the
 # end if any of them failed. SIGNOFF_RECORD=--record writes the figures
 # into runs/signoff.csv. Release 1.0's configurations (signoff/smx_tile.toml,
 # signoff/palmas_smx.toml) run on the same build afterwards.
@@ -315,7 +316,15 @@ SIGNOFF_STEPS = \
   "own checks' faults:$(MAKE) --no-print-directory $(addsuffix -fault,$(OWN_ROUTED_CHECKS)) OWN_STAGE=leakage" \
   "utilization:$(MAKE) --no-print-directory utilization utilization-fault" \
   "hand-off:$(MAKE) --no-print-directory handoff" \
-  "hand-off fault:$(MAKE) --no-print-directory handoff-fault"
+  "hand-off fault:$(MAKE) --no-print-directory handoff-fault" \
+  "1250 layout:$(MAKE) --no-print-directory grade-1250-top grade-1250-pictures" \
+  "1250 leakage ECO:$(MAKE) --no-print-directory grade-1250-eco" \
+  "1250 tile sign-off:signoff run signoff/smx_tile_1250.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
+  "1250 top sign-off:signoff run signoff/palmas_smx_1250.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
+  "1250 scan shift:$(MAKE) --no-print-directory grade-1250-scan" \
+  "1250 reset simulation:$(MAKE) --no-print-directory grade-1250-reset" \
+  "1250 own checks:$(MAKE) --no-print-directory grade-1250-own-checks" \
+  "1250 hand-off:$(MAKE) --no-print-directory grade-1250-handoff"
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

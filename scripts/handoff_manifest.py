@@ -47,6 +47,7 @@ def main():
                         help="a folder that the views were written from")
     parser.add_argument("--release", required=True, help="the release whose views these are")
     parser.add_argument("--variant", default="base", help="the flow variant that the views were written from")
+    parser.add_argument("--grade", default="1100", choices=("1100", "1250"), help="the speed grade of the views")
     parser.add_argument("--exceptions-left-out", action="append", default=[], metavar="LEVEL",
                         help="a level whose timing models were written without some of its SDC's exceptions")
     args = parser.parse_args()
@@ -87,9 +88,11 @@ def main():
     commit = git("rev-parse", "HEAD").strip()
     changed = [line[3:] for line in git("status", "--porcelain").splitlines() if line.strip()]
 
+    period = {"1100": "909 ps", "1250": "800 ps"}[args.grade]
     lines = [
         f"Palmas-SMX hand-off, release {args.release}",
         "",
+        f"Grade: {args.grade} (core clock at {period})",
         f"Commit: {commit}",
     ]
     if changed:
@@ -99,7 +102,14 @@ def main():
     lines += [
         "Every file was written afresh by make handoff in one run, by the target named with it.",
     ]
-    if args.variant == "leakage":
+    if args.grade == "1250":
+        lines += [
+            "Release 1.2 is the 1250 grade, a drop-in for release 1.1 with the same pins, outline",
+            "and floorplan, built from the RTL with the define SMX_GRADE_1250. Its routed layout",
+            "went through the grade's leakage recovery (SLVT to LVT, then LVT to RVT, where timing",
+            "allowed; flow/eco/vt_swap.tcl), and the views are written from the swapped databases.",
+        ]
+    elif args.variant == "leakage":
         lines += [
             "Release 1.1 is release 1.0's routed layout after the leakage ECO: LVT cells swapped for",
             "their RVT twins of the same footprint where timing allowed (flow/eco/vt_swap.tcl). No cell",

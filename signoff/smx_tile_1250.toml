@@ -13,10 +13,15 @@ sdc = ["constraints/smx_tile_1250_func.sdc"]
 name = "shift"
 sdc = ["constraints/smx_tile_shift.sdc"]
 
+# The layout judged: the flow's variant, leakage (after the recovery) by
+# default, base (as routed) with -D variant=base.
+[vars]
+variant = "leakage"
+
 [files]
 synth = "build/g1250/tile/synth/smx_tile.v"
-def = "build/g1250/tile/flow/results/asap7/smx_tile/leakage/6_final.def"
-gds = "build/g1250/tile/flow/results/asap7/smx_tile/leakage/6_final.gds"
+def = "build/g1250/tile/flow/results/asap7/smx_tile/$variant/6_final.def"
+gds = "build/g1250/tile/flow/results/asap7/smx_tile/$variant/6_final.gds"
 
 # Drop-in: the grade's tile keeps release 1.1's outline, ports and pins.
 [frozen]

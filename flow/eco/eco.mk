@@ -17,12 +17,20 @@ TILE_SHIFT_SDC = constraints/smx_tile_shift.sdc
 # eco_variant_clean(flow work folder, design): the variant's old results go first.
 eco_variant_clean = rm -rf $(foreach kind,results logs reports objects,$(1)/$(kind)/asap7/$(2)/$(ECO_VARIANT))
 
+# GRADES
+# The 1100 grade swaps LVT to RVT. The 1250 grade's layout also holds SLVT
+# cells, so it first swaps SLVT to LVT (ECO_FIRST_SWAP, into the variant's
+# folder 'first') and then LVT to RVT from that result, each pass with the
+# guard bands of its grade (ECO_GRADE).
+ECO_GRADE ?= 1100
+ECO_FIRST_SWAP ?=
+
 # eco_swap(database, spef, func sdc, shift sdc, slow libraries, fast libraries, variant results)
 # The swapped database is the variant's 6_1_fill.odb, where its final report starts.
-eco_swap = $(call eco_swap_run,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5)),$(strip $(6)),$(strip $(7)))
+eco_swap = $(call eco_swap_run,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5)),$(strip $(6)),$(strip $(7)),$(strip $(8)))
 eco_swap_run = mkdir -p $(7) && env ECO_DB=$(1) ECO_SPEF=$(2) ECO_MODES="func shift" ECO_SDC_func=$(abspath $(3)) \
   ECO_SDC_shift=$(abspath $(4)) ECO_LIBS_SLOW="$(5)" ECO_LIBS_FAST="$(6)" ECO_OUT_DB=$(7)/6_1_fill.odb \
-  ECO_SWAPS=$(7)/vt_swaps.txt ECO_REPORT=$(7)/vt_swap.rpt \
+  ECO_SWAPS=$(7)/vt_swaps.txt ECO_REPORT=$(7)/vt_swap.rpt ECO_GRADE=$(ECO_GRADE) ECO_SWAP="$(or $(8),L R)" \
   $(PNR_EXE) -exit -no_init -threads $(THREADS) $(CURDIR)/$(ECO_SCRIPT) > $(7)/vt_swap.log 2>&1 \
   || { grep -E '^(FAIL|Error|\[ERROR)' $(7)/vt_swap.log; exit 1; }; \
   sed -n '/^guard/,/^refused/p' $(7)/vt_swap.rpt
@@ -44,16 +52,19 @@ eco_kept = env DATABASE=$(strip $(1))/6_final.odb SPEF=$(strip $(1))/6_final.spe
 
 # TILE
 $(STAMPS)/eco.sum: $(STAMPS)/finish.done FORCE
-	$(call stamp,eco,$(STAMPS)/finish.sum $(ECO_SCRIPT) flow/eco/kept_report.tcl $(FUNC_SDC) $(TILE_SHIFT_SDC))
+	$(call stamp,eco,$(STAMPS)/finish.sum $(ECO_SCRIPT) flow/eco/kept_report.tcl $(FUNC_SDC) $(TILE_SHIFT_SDC),$(ECO_FIRST_SWAP))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	$(call eco_variant_clean,$(TILE_BUILD)/flow,smx_tile)
-	$(call eco_swap,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(FUNC_SDC),$(TILE_SHIFT_SDC),\
-	  $(call top_corner_libs,SS,LVT RVT),$(call top_corner_libs,FF,LVT RVT),$(TILE_ECO_RESULTS))
+	$(if $(ECO_FIRST_SWAP),$(call eco_swap,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(FUNC_SDC),$(TILE_SHIFT_SDC),\
+	  $(call top_corner_libs,SS,$(LAYOUT_VTS)),$(call top_corner_libs,FF,$(LAYOUT_VTS)),$(TILE_ECO_RESULTS)/first,$(ECO_FIRST_SWAP)))
+	$(call eco_swap,$(if $(ECO_FIRST_SWAP),$(TILE_ECO_RESULTS)/first/6_1_fill.odb,$(RESULTS)/6_final.odb),\
+	  $(RESULTS)/6_final.spef,$(FUNC_SDC),$(TILE_SHIFT_SDC),\
+	  $(call top_corner_libs,SS,$(LAYOUT_VTS)),$(call top_corner_libs,FF,$(LAYOUT_VTS)),$(TILE_ECO_RESULTS))
 	cp $(RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
 	$(call flow_run,TILE_BACKEND=1 FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(BACKEND_THREADS) do-6_report do-gds)
 	grep -E '^(slow|fast|cells)' $(TILE_ECO_REPORTS)/6_final_timing.rpt
-	$(call eco_kept,$(TILE_ECO_RESULTS),$(FUNC_SDC),$(call top_corner_libs,SS,LVT RVT))
+	$(call eco_kept,$(TILE_ECO_RESULTS),$(FUNC_SDC),$(call top_corner_libs,SS,$(LAYOUT_VTS)))
 	touch $@
 
 eco-tile: $(STAMPS)/eco.done
@@ -73,8 +84,12 @@ $(TOP_STAMPS)/eco.sum: FORCE
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco.sum \
   $(foreach corner,$(TILE_CORNERS),$(TILE_ECO_VIEWS)/smx_tile_$(corner).lib)
 	$(call eco_variant_clean,$(TOP_BUILD)/orfs,palmas_smx)
-	$(call eco_swap,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
-	  $(TOP_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,LVT RVT) $(TILE_ECO_VIEWS)/smx_tile_ff.lib,\
+	$(if $(ECO_FIRST_SWAP),$(call eco_swap,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
+	  $(TOP_LAYOUT_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,$(LAYOUT_VTS)) $(TILE_ECO_VIEWS)/smx_tile_ff.lib,\
+	  $(TOP_ECO_RESULTS)/first,$(ECO_FIRST_SWAP)))
+	$(call eco_swap,$(if $(ECO_FIRST_SWAP),$(TOP_ECO_RESULTS)/first/6_1_fill.odb,$(TOP_RESULTS)/6_final.odb),\
+	  $(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
+	  $(TOP_LAYOUT_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,$(LAYOUT_VTS)) $(TILE_ECO_VIEWS)/smx_tile_ff.lib,\
 	  $(TOP_ECO_RESULTS))
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 
@@ -83,7 +98,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TILE_ECO_VIEWS
 	$(TOP_BACKEND_ORFS) TILE_VIEWS=$(TILE_ECO_VIEWS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(call top_gds_dedupe,$@) || { rm -f $@; exit 1; }
 	grep -E '^(slow|fast|cells)' $(TOP_ECO_REPORTS)/6_final_timing.rpt
-	$(call eco_kept,$(TOP_ECO_RESULTS),$(TOP_SDC),$(TOP_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib)
+	$(call eco_kept,$(TOP_ECO_RESULTS),$(TOP_SDC),$(TOP_LAYOUT_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib)
 
 eco-top: eco-tile-views
 	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds TILE_STAGE=6_final
@@ -119,16 +134,22 @@ handoff-1.0:
 # endpoint slacks on release 1.0's routed databases against a sign-off run
 # of release 1.0's configurations (signoff run signoff/NAME.toml, after the
 # layouts are built) and, for the tile, against flat timing at SS.
-ECO_FLAT_ENDPOINTS = $(CURDIR)/build/own-checks/flat_tile_endpoints_ss.txt
+ECO_FLAT_ENDPOINTS ?= $(CURDIR)/build/own-checks/flat_tile_endpoints_ss.txt
+ECO_SIGNOFF_TILE_TIMING ?= build/signoff/smx_tile/timing
+ECO_SIGNOFF_TOP_TIMING ?= build/signoff/palmas_smx/timing
 
-eco-guard-bands:
+eco-guard-bands: eco-guard-bands-tile eco-guard-bands-top
+
+eco-guard-bands-tile:
 	$(MAKE) --no-print-directory flat-timing-ss OWN_STAGE=routed ENDPOINTS=$(ECO_FLAT_ENDPOINTS)
 	$(call eco_endpoints,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(FUNC_SDC),$(TILE_SHIFT_SDC),\
-	  $(call top_corner_libs,SS,LVT RVT),$(call top_corner_libs,FF,LVT RVT),$(TILE_BUILD)/guard-band)
-	python3 scripts/guard_band.py $(TILE_BUILD)/guard-band build/signoff/smx_tile/timing $(ECO_FLAT_ENDPOINTS)
-	$(call eco_endpoints,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
-	  $(TOP_LIBS_SS) $(TILE_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,LVT RVT) $(TILE_VIEWS)/smx_tile_ff.lib,\
-	  $(TOP_BUILD)/guard-band)
-	python3 scripts/guard_band.py $(TOP_BUILD)/guard-band build/signoff/palmas_smx/timing
+	  $(call top_corner_libs,SS,$(LAYOUT_VTS)),$(call top_corner_libs,FF,$(LAYOUT_VTS)),$(TILE_BUILD)/guard-band)
+	python3 scripts/guard_band.py $(TILE_BUILD)/guard-band $(ECO_SIGNOFF_TILE_TIMING) $(ECO_FLAT_ENDPOINTS)
 
-.PHONY: eco-guard-bands
+eco-guard-bands-top:
+	$(call eco_endpoints,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
+	  $(TOP_LAYOUT_LIBS_SS) $(TILE_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,$(LAYOUT_VTS)) $(TILE_VIEWS)/smx_tile_ff.lib,\
+	  $(TOP_BUILD)/guard-band)
+	python3 scripts/guard_band.py $(TOP_BUILD)/guard-band $(ECO_SIGNOFF_TOP_TIMING)
+
+.PHONY: eco-guard-bands eco-guard-bands-tile eco-guard-bands-top

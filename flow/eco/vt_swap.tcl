@@ -1,5 +1,6 @@
 # LEAKAGE RECOVERY BY THRESHOLD-VOLTAGE SWAP
-# An ECO on a routed database: LVT logic cells become their RVT twins, which
+# An ECO on a routed database: logic cells of one flavour become their twins
+# of a slower one (LVT to RVT, or SLVT to LVT; see ECO_SWAP), which
 # have the same footprint, pins and pin shapes, wherever timing allows. No
 # cell moves and no wire changes, so the routed database's extracted
 # parasitics stay valid. The pin capacitance of each twin comes from its
@@ -24,6 +25,8 @@
 #   ECO_OUT_DB      database written after the swap
 #   ECO_SWAPS       list of the swaps written: instance, old and new cell
 #   ECO_REPORT      summary for the run record
+#   ECO_SWAP        optional flavours taken and put in: L R (the default) or SL L
+#   ECO_GRADE       optional grade whose guard bands apply: 1100 (the default) or 1250
 
 proc stop {text} {
   puts "FAIL  $text"
@@ -67,10 +70,36 @@ foreach name $required {
 #     a tile's out_prob down to this timer's band and widened the gap there
 #     to 24.3 ps, which left it at -0.7 ps at sign-off, and read hold up to
 #     16.9 ps above sign-off; the bands are 27 and 17 ps.
+# On the 1250 grade's routed layouts (make grade-1250-guard-bands, against
+# sign-off timing runs of the same layouts; runs/grade_1250_recovery.rst):
+#   smx_tile: at most 3.2 ps above sign-off at setup and 8.4 ps at hold, and
+#     none above flat timing; the bands are 4 and 9 ps. After the swap,
+#     flat timing inside the tiles read +3.1 ps against this timer's +4.0.
+#   palmas_smx: at most 5.7 ps above sign-off at setup and 15.0 ps at hold,
+#     over 16,884 endpoints. The sign-off's extraction reads more coupling
+#     capacitance than the flow's on long bus nets (runs/grade_1250_correlation.rst),
+#     and in release 1.1 a swap along such a path widened the gap by 2.9 ps,
+#     so the setup band is 9 ps; the hold band is 16 ps.
 set guard_bands {
-  smx_tile   {setup 13 hold 11}
-  palmas_smx {setup 27 hold 17}
+  1100 {
+    smx_tile   {setup 13 hold 11}
+    palmas_smx {setup 27 hold 17}
+  }
+  1250 {
+    smx_tile   {setup 4 hold 9}
+    palmas_smx {setup 9 hold 16}
+  }
 }
+
+# FLAVOURS
+# ECO_SWAP names the flavour taken and the one put in (suffixes of the
+# kit's cell names): L R by default, SL L for the 1250 grade's first pass.
+set flavor_names {SL SLVT L LVT R RVT}
+lassign [expr {[info exists ::env(ECO_SWAP)] ? $::env(ECO_SWAP) : "L R"}] from_flavor to_flavor
+if {![dict exists $flavor_names $from_flavor] || ![dict exists $flavor_names $to_flavor]} {
+  stop "ECO_SWAP must name two of SL, L and R"
+}
+set grade [expr {[info exists ::env(ECO_GRADE)] ? $::env(ECO_GRADE) : "1100"}]
 set keep [expr {[info exists ::env(ECO_KEEP)] ? $::env(ECO_KEEP) : ""}]
 
 # DESIGN AND SCENES
@@ -78,11 +107,11 @@ if {[catch {read_db $::env(ECO_DB)} message]} {
   stop "reading $::env(ECO_DB): $message"
 }
 set design [[ord::get_db_block] getName]
-if {![dict exists $guard_bands $design]} {
-  stop "no guard band for $design"
+if {![dict exists $guard_bands $grade $design]} {
+  stop "no guard band for $design at grade $grade"
 }
-set setup_guard [dict get $guard_bands $design setup]
-set hold_guard [dict get $guard_bands $design hold]
+set setup_guard [dict get $guard_bands $grade $design setup]
+set hold_guard [dict get $guard_bands $grade $design hold]
 foreach corner {SLOW FAST} {
   foreach lib $::env(ECO_LIBS_$corner) {
     if {![file readable $lib]} {
@@ -192,7 +221,7 @@ set before_counts [flavor_counts]
 set before_electrical [electrical]
 
 # CANDIDATES
-# LVT cells with an RVT twin in the libraries. Clock gates and latches keep
+# Cells of the flavour taken with a twin of the other in the libraries. Clock gates and latches keep
 # their cells, and so does every cell that drives or buffers a clock net:
 # the tree stays as built. Registers are swapped like logic: the twin's
 # clock pin differs from the LVT one by about 3% (0.462 against 0.448 fF
@@ -208,10 +237,10 @@ set kept_named 0
 set kept_dont_touch 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+  if {![regexp "^(.*)_ASAP7_75t_${from_flavor}\$" $master -> base]} {
     continue
   }
-  set twin ${base}_ASAP7_75t_R
+  set twin ${base}_ASAP7_75t_${to_flavor}
   if {[$db findMaster $twin] eq "NULL" || [get_lib_cells -quiet $twin] eq ""} {
     continue
   }
@@ -358,7 +387,8 @@ set report [open $::env(ECO_REPORT) w]
 foreach channel [list stdout $report] {
   puts $channel "Vt swap on $::env(ECO_DB)"
   puts $channel "guard bands: setup $setup_guard ps, hold $hold_guard ps"
-  puts $channel "candidates: [llength $candidates] LVT logic cells; kept: $kept_sequential clock gates and latches, $kept_clock on clock nets, $kept_dont_touch dont_touch, $kept_named named"
+  puts $channel "swap: [dict get $flavor_names $from_flavor] to [dict get $flavor_names $to_flavor], grade $grade"
+  puts $channel "candidates: [llength $candidates] [dict get $flavor_names $from_flavor] logic cells; kept: $kept_sequential clock gates and latches, $kept_clock on clock nets, $kept_dont_touch dont_touch, $kept_named named"
   puts $channel [format "swapped: %d; refused for setup %d, for hold %d; %.1f s" [llength $swaps] $refused_setup $refused_hold $seconds]
   puts $channel "cells before: $before_counts"
   puts $channel "cells after:  $after_counts"

@@ -30,12 +30,13 @@ def main():
                               rf"buf #({arguments.flop_delay}) (\1, \2);", text)
         delayed += count
         (out / source.name).write_text(text)
-        (out / source.name.replace("_RVT_", "_LVT_")).write_text(
-            re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", text))
+        for flavor, suffix in (("LVT", "L"), ("SLVT", "SL")):
+            (out / source.name.replace("_RVT_", f"_{flavor}_")).write_text(
+                re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", text))
     if delayed == 0:
         print("no flop output found to delay")
         return 1
-    print(f"{2 * len(sources)} model files in {out}, {delayed} sequential cells with a "
+    print(f"{3 * len(sources)} model files in {out}, {delayed} sequential cells with a "
           f"{arguments.flop_delay} ns output delay")
     return 0
 
