@@ -118,6 +118,47 @@ described in the verification note.
        run (commit ``0d08d06``) the top's global route left 3 gcell edges
        with more wires than free tracks, and detailed routing ended
        without a violation (the run's global and detailed route logs).
+   * - R12
+     - An added spine score stage with no stall copy keeps loading while
+       the west capture register and the tiles are stopped, so a stall
+       drops one beat and repeats another in every lane.
+     - high
+     - Every register that the 1250 grade adds on a stalled path gets its
+       own registered stall and a section gate held open in reset, and
+       ``F``, the FIFO places, the threshold and the skid buffer are
+       derived again for it. The grade's trial showed no stage that needed
+       splitting, so the grade adds no register at all and the stall budget
+       keeps release 1.1's values (specification, section Speed grade
+       1250).
+     - The locked testbench's stall runs (``stall_phases``,
+       ``backpressure``, ``ready_drop``) on the grade at both levels, in
+       the sign-off's bench check of ``smx_tile_1250`` and
+       ``palmas_smx_1250``, and the grade's stall budget table in the
+       specification.
+   * - R13
+     - A top grid sized from the clock ratio alone gives 2.35% x 1.136 x
+       1.06 x 0.9 = 2.55% of drop, over the top's 2.5% share.
+     - medium
+     - The grid change is sized from the grade's own layout power under the
+       sustained workload, planning 15 to 20% less drop. The shares stay
+       2.5% (top) and 0.5% (tile).
+     - The sign-off IR check of the grade at both levels, with the power
+       beside the grid decision in ``runs/grade_1250_grid.rst``.
+   * - R14
+     - One netlist comparison protected release 1.1. A later change of
+       shared pin or band code moves a pin in the rebuilt release 1.1 and
+       in the grade alike, and neither then matches the LEF that the chip
+       holds.
+     - medium
+     - Release 1.1's LEFs are committed as the chip's contract
+       (``release/1.1``) and compared with the rebuilt ones. The 1100
+       grade's synthesized netlists keep release 1.1's digests, checked
+       whenever make synthesizes them. The grade's ``[frozen]`` check
+       compares with the rebuilt release 1.1 DEF.
+     - ``[[rebuilt]]`` in ``smx_tile_leakage`` and ``palmas_smx_leakage``,
+       the digest check in CI and ``make signoff`` with its fault run
+       (``make netlist-digest-fault``), and ``[frozen]`` in both grade
+       configurations.
    * - S1
      - A pass's two sum words and the next pass's first rescale word meet
        on the tile's statistics output when the gap between passes is two

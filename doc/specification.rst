@@ -465,3 +465,78 @@ chain 32 holds the ``pclk`` flops. Shift runs at 100 MHz.
 
 In the release 1.0 run (commit ``0d08d06``) the sign-off slack check met
 setup and hold in shift mode at SS, TT and FF on both levels.
+
+Speed grade 1250
+----------------
+
+Release 1.2 adds a faster grade for a chip bin that runs ``clk`` at
+1.25 GHz (800 ps). It is a drop-in for release 1.1, the 1100 grade: the
+same ports, pins, outline, floorplan, port budgets in picoseconds, modes and
+clocks (``pclk`` and shift stay at 10 ns). The grade is built from the same
+RTL with the define ``SMX_GRADE_1250`` (``designs/smx_tile_1250.json`` and
+``designs/palmas_smx_1250.json``). Without the define the RTL elaborates to
+release 1.1's logic and register names.
+
+The grade's first layout at 800 ps (``runs/grade_1250_trial.rst``) showed no
+pipeline stage short by more than 18.3 ps, and two port paths short by 79.5
+and 21.1 ps. The grade therefore adds no register. It changes two blocks
+of logic whose late input now only selects between results formed from
+registered state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Late input
+     - Under ``SMX_GRADE_1250``
+   * - Probability FIFO (``smx_fifo``)
+     - ``prob_ready`` at 410 ps
+     - The next count and pointers are formed for both values of
+       ``load_out``, which selects between them.
+   * - West stage (``smx_west_stage``)
+     - ``score_valid`` at 365 ps
+     - The next ``score_ready`` is formed for both values of
+       ``score_valid``, which selects between them.
+
+The function, the word lengths and the model are those of release 1.1, and
+the testbench checks the grade bit for bit against the same model.
+
+.. list-table:: The grade beside release 1.1
+   :header-rows: 1
+
+   * - Quantity
+     - 1100 grade (release 1.1)
+     - 1250 grade (release 1.2)
+   * - ``clk`` period
+     - 909 ps
+     - 800 ps
+   * - Bounds between ``clk`` and ``pclk``, and on ``rst_n``
+     - 909 ps
+     - 800 ps
+   * - Latency without stall
+     - 23 cycles
+     - 23 cycles
+   * - Tile registers
+     - ``s00`` to ``s19``
+     - ``s00`` to ``s19``
+   * - ``CONFIG_DRAIN_CYCLES``
+     - 12
+     - 12
+   * - ``F`` (beats in flight after the stall rises)
+     - 2
+     - 2
+   * - Stall threshold
+     - ``F + 3 = 5``
+     - ``F + 3 = 5``
+   * - Places in the probability FIFO
+     - ``2F + 3 = 7``
+     - ``2F + 3 = 7``
+   * - West skid buffer
+     - 2 entries
+     - 2 entries
+
+The stall budget of section `Stall budget`_ holds unchanged, because the
+grade adds no register between the fill-level compare and the FIFO, on the
+stall or on the data, and none on a stalled path. The latency table of
+section `Pipeline and latency`_ is the grade's as well, and SCALE and CAP
+are still read by the stages that load ``s01`` and ``s11``.
