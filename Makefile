@@ -13,6 +13,9 @@ TILE_RTL = $(foreach module,$(TILE_MODULES),$(RTL_DIR)/$(module).sv)
 FUNC_SDC ?= constraints/smx_tile_func.sdc
 TILE_BASE_CONFIG = flow/smx_tile/config.mk
 TILE_CONFIG ?= $(TILE_BASE_CONFIG)
+# A grade that takes its pins from a released abstract (PIN_LEF in its
+# config) names the abstract and the script here, so that they count.
+TILE_PIN_INPUTS ?=
 
 .PHONY: netlist-digest-fault
 .PHONY: all tile synth-tile synth-tile-lanes1 floorplan-tile place-tile check-floorplan-tile-fault \
@@ -83,7 +86,7 @@ synth-tile-lanes1:
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sum $(FUNC_SDC) flow/scripts/floorplan.tcl \
-  flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl tools/flow.mk
+  flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl tools/flow.mk $(TILE_PIN_INPUTS)
 
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done FORCE
 	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(call config_part,CORNERS))

@@ -14,6 +14,8 @@ grade_1250_settings = TILE_BUILD=$(1)/tile TOP_BUILD=$(1)/top-flow \
   TOP_SDC_SHIFT=$(CURDIR)/constraints/palmas_smx_1250_shift.sdc \
   TILE_RESULTS=$(1)/tile/flow/results/asap7/smx_tile/base \
   SYNTH_DEFINES="$(2)" LAYOUT_VTS="$(3)" \
+  TILE_PIN_INPUTS="$(CURDIR)/release/1.1/smx_tile.lef $(CURDIR)/flow/scripts/pins_from_lef.tcl" \
+  TOP_PIN_INPUTS="$(CURDIR)/release/1.1/palmas_smx.lef $(CURDIR)/flow/scripts/pins_from_lef.tcl" \
   SIGNOFF_TILE=signoff/smx_tile_1250.toml SIGNOFF_EARLY_TILE=build/signoff-early-tile-1250 \
   SIGNOFF_TOP=signoff/palmas_smx_1250.toml TOP_EARLY=$(CURDIR)/build/signoff-early-top-1250 \
   CHECKS_BUILD=$(1)/checks OWN_BUILD='$(1)/own-checks-$$(OWN_STAGE)' \

@@ -14,3 +14,7 @@ export ASAP7_USE_VT = RVT $(filter-out RVT,$(LAYOUT_VTS))
 # stack of their net to the die edge. A stack 5 um from each edge shortens
 # that run (runs/grade_1250_grid.rst).
 export PDN_END_STACK = 5
+
+# PINS
+# Every pin stands where release 1.1's abstract has it.
+export PIN_LEF = $(PROJECT_ROOT)/release/1.1/palmas_smx.lef

@@ -12,3 +12,7 @@ export ASAP7_USE_VT = RVT $(filter-out RVT,$(LAYOUT_VTS))
 # The grade is a drop-in for release 1.1's tile, so it keeps that outline
 # (die 47.088 x 130.680 um) instead of the one its cell area gives.
 export TILE_OUTLINE = 47.088 130.680
+
+# PINS
+# Every pin stands where release 1.1's abstract has it.
+export PIN_LEF = $(PROJECT_ROOT)/release/1.1/smx_tile.lef
