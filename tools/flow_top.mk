@@ -85,7 +85,7 @@ define top_stamp
 endef
 
 TOP_PLACE_SCRIPTS = $(addprefix $(TOP_FLOW_DIR)/,spine.tcl floorplan.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl pdn_edges.tcl \
-  scan_stitch.tcl config.mk) $(filter-out $(TOP_FLOW_DIR)/config.mk,$(TOP_CONFIG))
+  scan_stitch.tcl config.mk) $(filter-out $(TOP_FLOW_DIR)/config.mk,$(TOP_CONFIG)) $(TOP_PIN_INPUTS)
 
 $(TOP_STAMPS)/place.sum: FORCE
 	$(call top_stamp,place,$(TOP_PLACE_SCRIPTS))
