@@ -513,3 +513,60 @@ order, supply pins, layers and scan chains. It fails on a pin moved to the
 top edge (``make check-floorplan-tile-fault``). The sign-off run does not
 include it. It passed, and its fault case failed as it must, in the CI run
 of commit ``3673c79`` (``runs/README.rst``), which predates the release.
+
+Speed grade 1250
+----------------
+
+The 1250 grade keeps the 1100 grade's floorplan at both levels: the die of
+391.824 x 298.890 um, the tile outline of 47.088 x 130.680 um, the spine,
+the channels, the tile places and every pin. The grade's configurations
+check this against release 1.1's routed DEF (``[frozen]``: ports, pins, pin
+order and outline at both levels).
+
+* Outline. Synthesized against 800 ps, the tile has 24,086 cells against
+  22,601, and its area would have given a 47.952 x 133.38 um tile and a
+  398.7 x 304.3 um die. The grade's flow holds the released outline
+  (``TILE_OUTLINE`` in ``flow/smx_tile_1250/config.mk``), so the cells fill
+  59.8% of the core against 58.5%.
+* Slices. The grade adds no pipeline register, so its stage list is
+  ``s00`` to ``s19`` as before. ``slice_place.tcl`` derives the bands from
+  the register names in the same outline and gives the same slots; the
+  slice report passes on the grade's placed, routed and recovered tile
+  (1,580 registers at 0.000 um).
+* Flavours. Synthesis maps to LVT and RVT as in the 1100 grade. The layout
+  flow's repair may use SLVT, and the leakage recovery swaps SLVT to LVT
+  and then LVT to RVT where timing allows (``runs/grade_1250_recovery.rst``).
+* Grid. The ends of the spine get a strap of the net whose rails had none
+  within 14.3 um, 5 um from each die edge with its stack from M2 to M9
+  (``runs/grade_1250_grid.rst``). The rest of the grid is the 1100 grade's.
+
+Port budgets at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's budgets are derived again from the top's floorplan at 800 ps.
+The top's part of each path is a wire, a register and a derate, none of
+which shrink with the clock, so the top keeps its budgets and the tile gets
+what the shorter period leaves. Both still cover their parts.
+
+.. list-table:: Late budgets in func at 800 ps (ps)
+   :header-rows: 1
+
+   * - Path
+     - Top part
+     - Top budget
+     - Tile part
+     - Tile budget (1100 grade)
+   * - Input
+     - 446
+     - 500
+     - about 100
+     - 273 (382)
+   * - Output
+     - 412
+     - 480
+     - about 150
+     - 293 (402)
+
+The constraints therefore keep ``set_input_delay -max 500`` and
+``set_output_delay -max 480`` (``constraints/smx_tile_1250_func.sdc``), with
+the early budgets and the scan budgets of the 1100 grade.
