@@ -20,7 +20,7 @@ grade_1250_settings = TILE_BUILD=$(1)/tile TOP_BUILD=$(1)/top-flow \
   SIGNOFF_TOP=signoff/palmas_smx_1250.toml TOP_EARLY=$(CURDIR)/build/signoff-early-top-1250 \
   CHECKS_BUILD=$(1)/checks OWN_BUILD='$(1)/own-checks-$$(OWN_STAGE)' \
   OWN_SDC=$(CURDIR)/constraints/palmas_smx_1250_func.sdc \
-  ECO_GRADE=1250 ECO_FIRST_SWAP="SL L" ECO_FLAT_ENDPOINTS=$(1)/own-checks-routed/flat_tile_endpoints_ss.txt \
+  ECO_GRADE=1250 ECO_FIRST_SWAP="SL L" ECO_TOP_REPAIR="10 18" ECO_FLAT_ENDPOINTS=$(1)/own-checks-routed/flat_tile_endpoints_ss.txt \
   ECO_SIGNOFF_TILE_TIMING=build/signoff-1250-base/smx_tile/timing \
   ECO_SIGNOFF_TOP_TIMING=build/signoff-1250-base/palmas_smx/timing
 

@@ -208,7 +208,131 @@ tile's logs show none.
      - 0
      - 5,129 cells swapped, LVT 5,808 to 679
      - `leakage_recovery`_, `release_1_1`_
+   * - tile, 1250 trial: release RTL at 800 ps
+     - tile
+     - 2
+     - detailed placement
+     - -18.3
+     - -114.2
+     - not run
+     - no routing
+     - no routing
+     - 3,702
+     - `grade_1250_trial`_
+   * - top, 1250 trial: release RTL at 800 ps
+     - top
+     - 2
+     - detailed placement
+     - -79.5
+     - -204.1
+     - not run
+     - no routing
+     - no routing
+     - 106,109 (tiles included)
+     - `grade_1250_trial`_
+   * - tile, 1250 RTL, SLVT in repair
+     - tile
+     - 2
+     - detailed placement
+     - +0.2
+     - 0
+     - not run
+     - no routing
+     - no routing
+     - not kept
+     - `grade_1250_trial`_
+   * - top, 1250 RTL (late-input blocks)
+     - top
+     - 2
+     - detailed placement
+     - +18.8
+     - 0
+     - not run
+     - no routing
+     - no routing
+     - not kept
+     - `grade_1250_trial`_
+   * - tile, 1250, outline from its own area (47.952 x 133.38 um)
+     - tile
+     - 2
+     - GDS
+     - +14.8
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - not kept
+     - `grade_1250_recovery`_
+   * - top, 1250, on that tile (die 398.7 x 304.3 um)
+     - top
+     - 2
+     - global route failed
+     - not reached
+     - not reached
+     - +10.0 (clock tree)
+     - 11 edges over capacity
+     - not reached
+     - not kept
+     - `grade_1250_recovery`_
+   * - tile, 1250, outline held at release 1.1's
+     - tile
+     - 2
+     - GDS
+     - +17.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - not kept
+     - `grade_1250_recovery`_
+   * - top, 1250, release 1.1's grid
+     - top
+     - 2
+     - GDS
+     - +13.9
+     - 0
+     - +5.5
+     - 6 congested edges
+     - 0
+     - not kept
+     - `grade_1250_grid`_
+   * - top, 1250, stacks at the spine's ends
+     - top
+     - 2
+     - GDS
+     - +15.2
+     - 0
+     - +7.4
+     - not kept
+     - 0
+     - not kept
+     - `grade_1250_grid`_
+   * - tile, 1250, pins from release 1.1's LEF
+     - tile
+     - 2
+     - GDS
+     - +15.5
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,774
+     - `grade_1250_recovery`_
+   * - top, 1250, pins from release 1.1's LEF
+     - top
+     - 2
+     - GDS
+     - +12.5
+     - 0
+     - +7.6
+     - 144 congested edges
+     - 0
+     - 102,943 (tiles included)
+     - `grade_1250_recovery`_
 
+.. _grade_1250_trial: grade_1250_trial.rst
+.. _grade_1250_grid: grade_1250_grid.rst
+.. _grade_1250_recovery: grade_1250_recovery.rst
 .. _first_synthesis: first_synthesis.rst
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst

@@ -60,8 +60,9 @@ also gives each via layer its own resistance, which the flow's extraction
 takes from the technology LEF; on this net the total resistance agrees
 within 1%, so that part does not matter here.
 
-Over the 1250 grade's routed top (before the leakage recovery), comparing
-every net of more than 2 fF in both SPEFs (11,515 nets):
+Over the 1250 grade's first routed top (before the leakage recovery and
+before its pins were taken from release 1.1's LEF), comparing every net of
+more than 2 fF in both SPEFs (11,515 nets):
 
 .. list-table::
    :header-rows: 1
@@ -94,11 +95,12 @@ as the probability bus that runs the length of the spine in parallel
 tracks. A path made of several such nets collects the difference stage by
 stage, as ``east_prob[131]`` did.
 
-On the grade's layout the repair at 800 ps put more and stronger repeaters
-on the east-bound bus, and its paths read within 1.8 ps of the sign-off
-(518 ``east_prob`` endpoints). Over all 16,884 endpoints of the grade's top
-the flow's timer reads at most 5.7 ps more setup slack than the sign-off,
-and at most 15.0 ps more hold slack.
+On the grade's final routed top, before the recovery, the repair at 800 ps
+had put more and stronger repeaters on the east-bound bus, and its paths
+read within 4.2 ps of the sign-off (518 ``east_prob`` endpoints). Over all
+16,884 endpoints the flow's timer reads at most 5.9 ps more setup slack than
+the sign-off (3.8 ps among the endpoints with less than 200 ps of slack),
+and at most 17.8 ps more hold slack.
 
 Margins
 -------
@@ -110,11 +112,12 @@ sign-off's own slack check judges those. The step that does take slack down
 to a bound is the leakage recovery, so its guard bands carry the
 correlation:
 
-* Top, setup: 9 ps, the 5.7 ps measured on the grade's routed top plus the
+* Top, setup: 9 ps, the 5.9 ps measured on the grade's routed top plus the
   2.9 ps by which release 1.1's swaps along ``east_prob[131]`` widened the
   gap (21.4 ps before, 24.3 ps after).
-* Top, hold: 16 ps, the 15.0 ps measured, rounded up.
-* Tile: 4 ps setup and 9 ps hold, measured the same way on the routed tile.
+* Top, hold: 18 ps, the 17.8 ps measured, rounded up.
+* Tile: 4 ps setup and 11 ps hold, measured the same way on the routed
+  tile (1.6 and 10.3 ps; 3.2 ps at setup on the grade's first layout).
 
 The reasons stand beside the bands in ``flow/eco/vt_swap.tcl``.
 Extracting the flow's final SPEF with the sign-off's extractor would remove

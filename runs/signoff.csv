@@ -55,6 +55,24 @@ smx_tile,setup_slack_ns,0.020612
 smx_tile,synth_cells,22601
 smx_tile,timed_endpoints,14408
 smx_tile,wire_length_um,108743
+smx_tile_1250,bench_busy_end_ns,2185.2
+smx_tile_1250,bench_busy_start_ns,373.2
+smx_tile_1250,bench_idle_end_ns,3264.8
+smx_tile_1250,bench_idle_start_ns,2384.8
+smx_tile_1250,bench_latency_cycles,23
+smx_tile_1250,bench_scores_per_cycle,32
+smx_tile_1250,cell_area_um2,3739.36
+smx_tile_1250,core_area_um2,5962.64
+smx_tile_1250,die_area_um2,6153.46
+smx_tile_1250,excepted_endpoints,0
+smx_tile_1250,exceptions,2
+smx_tile_1250,hold_slack_ns,0.008306
+smx_tile_1250,period_ns,0.8
+smx_tile_1250,power_mw,7.83244
+smx_tile_1250,setup_slack_ns,0.007453
+smx_tile_1250,synth_cells,24086
+smx_tile_1250,timed_endpoints,14408
+smx_tile_1250,wire_length_um,115743
 smx_tile_leakage,bench_busy_end_ns,2438.39
 smx_tile_leakage,bench_busy_start_ns,379.508
 smx_tile_leakage,bench_idle_end_ns,3651.45

@@ -35,6 +35,19 @@ eco_swap_run = mkdir -p $(7) && env ECO_DB=$(1) ECO_SPEF=$(2) ECO_MODES="func sh
   || { grep -E '^(FAIL|Error|\[ERROR)' $(7)/vt_swap.log; exit 1; }; \
   sed -n '/^guard/,/^refused/p' $(7)/vt_swap.rpt
 
+# SETUP REPAIR AFTER THE SWAP
+# ECO_TOP_REPAIR (target and hold guard in ps) runs flow/eco/vt_repair.tcl
+# on the top's swapped database, which it writes back in place; the swap's
+# own result stays as swapped.odb. The 1250 grade sets it (flow/grade_1250.mk).
+ECO_TOP_REPAIR ?=
+# eco_repair(variant results, spef, func sdc, shift sdc, slow libraries, fast libraries, target and hold guard)
+eco_repair = cp $(strip $(1))/6_1_fill.odb $(strip $(1))/swapped.odb && env ECO_DB=$(strip $(1))/swapped.odb \
+  ECO_SPEF=$(strip $(2)) ECO_MODES="func shift" ECO_SDC_func=$(abspath $(strip $(3))) ECO_SDC_shift=$(abspath $(strip $(4))) \
+  ECO_LIBS_SLOW="$(strip $(5))" ECO_LIBS_FAST="$(strip $(6))" ECO_REPAIR_TARGET=$(word 1,$(7)) ECO_HOLD_GUARD=$(word 2,$(7)) \
+  ECO_OUT_DB=$(strip $(1))/6_1_fill.odb ECO_SWAPS=$(strip $(1))/vt_repairs.txt ECO_REPORT=$(strip $(1))/vt_repair.rpt \
+  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(CURDIR)/flow/eco/vt_repair.tcl > $(strip $(1))/vt_repair.log 2>&1 \
+  || { grep -E '^(FAIL|Error|\[ERROR)' $(strip $(1))/vt_repair.log; exit 1; }; cat $(strip $(1))/vt_repair.rpt
+
 # eco_endpoints(database, spef, func sdc, shift sdc, slow libraries, fast libraries, folder)
 eco_endpoints = mkdir -p $(strip $(7)) && env ECO_DB=$(strip $(1)) ECO_SPEF=$(strip $(2)) ECO_MODES="func shift" \
   ECO_SDC_func=$(abspath $(3)) ECO_SDC_shift=$(abspath $(strip $(4))) ECO_LIBS_SLOW="$(strip $(5))" \
@@ -79,7 +92,7 @@ eco-tile-views: eco-tile
 # TOP
 # The top's swap times the spine with the swapped tile's views.
 $(TOP_STAMPS)/eco.sum: FORCE
-	$(call top_stamp,eco,$(ECO_SCRIPT) $(TOP_SDC) $(TOP_SDC_SHIFT) $(TOP_STAMPS)/finish.sum)
+	$(call top_stamp,eco,$(ECO_SCRIPT) $(TOP_SDC) $(TOP_SDC_SHIFT) $(TOP_STAMPS)/finish.sum $(if $(ECO_TOP_REPAIR),flow/eco/vt_repair.tcl flow/grade_1250.mk))
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco.sum \
   $(foreach corner,$(TILE_CORNERS),$(TILE_ECO_VIEWS)/smx_tile_$(corner).lib)
@@ -91,6 +104,9 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco.su
 	  $(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
 	  $(TOP_LAYOUT_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,$(LAYOUT_VTS)) $(TILE_ECO_VIEWS)/smx_tile_ff.lib,\
 	  $(TOP_ECO_RESULTS))
+	$(if $(ECO_TOP_REPAIR),$(call eco_repair,$(TOP_ECO_RESULTS),$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
+	  $(TOP_LAYOUT_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,$(LAYOUT_VTS)) $(TILE_ECO_VIEWS)/smx_tile_ff.lib,\
+	  $(ECO_TOP_REPAIR)))
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TILE_ECO_VIEWS)/smx_tile.gds $(TOP_FLOW_DIR)/gds_dedupe.py \

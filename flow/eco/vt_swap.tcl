@@ -72,22 +72,23 @@ foreach name $required {
 #     16.9 ps above sign-off; the bands are 27 and 17 ps.
 # On the 1250 grade's routed layouts (make grade-1250-guard-bands, against
 # sign-off timing runs of the same layouts; runs/grade_1250_recovery.rst):
-#   smx_tile: at most 3.2 ps above sign-off at setup and 8.4 ps at hold, and
-#     none above flat timing; the bands are 4 and 9 ps. After the swap,
-#     flat timing inside the tiles read +3.1 ps against this timer's +4.0.
-#   palmas_smx: at most 5.7 ps above sign-off at setup and 15.0 ps at hold,
+#   smx_tile: at most 1.6 ps above sign-off at setup (3.2 ps on the grade's
+#     first layout) and 0.4 ps above flat timing, and 10.3 ps at hold; the
+#     bands are 4 and 11 ps.
+#   palmas_smx: at most 5.9 ps above sign-off at setup and 17.8 ps at hold,
 #     over 16,884 endpoints. The sign-off's extraction reads more coupling
-#     capacitance than the flow's on long bus nets (runs/grade_1250_correlation.rst),
-#     and in release 1.1 a swap along such a path widened the gap by 2.9 ps,
-#     so the setup band is 9 ps; the hold band is 16 ps.
+#     capacitance than the flow's on long bus nets
+#     (runs/grade_1250_correlation.rst), and in release 1.1 a swap along such
+#     a path widened the gap by 2.9 ps, so the setup band is 9 ps; the hold
+#     band is 18 ps.
 set guard_bands {
   1100 {
     smx_tile   {setup 13 hold 11}
     palmas_smx {setup 27 hold 17}
   }
   1250 {
-    smx_tile   {setup 4 hold 9}
-    palmas_smx {setup 9 hold 16}
+    smx_tile   {setup 4 hold 11}
+    palmas_smx {setup 9 hold 18}
   }
 }
 
