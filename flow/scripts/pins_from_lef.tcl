@@ -1,8 +1,12 @@
 # PINS FROM A RELEASED ABSTRACT
 # A grade that is a drop-in for a released block places every signal pin
-# where that release's LEF has it (PIN_LEF): the same layer, centre and size.
+# where that release's LEF has it (PIN_LEF): the same layer and rectangle,
+# set in the database directly, since a centre and size can round a
+# rectangle of an odd width by 1 nm.
 # Any signal port that the LEF does not place stops the flow.
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
 set lef [open $::env(PIN_LEF)]
 set pin ""
 set layer ""
@@ -25,9 +29,13 @@ while {[gets $lef line] >= 0} {
   } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
     set layer $name
   } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
-    if {$signal && !$done && $layer ne "" && [$block findBTerm $pin] ne "NULL"} {
-      place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
-        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    set bterm [$block findBTerm $pin]
+    if {$signal && !$done && $layer ne "" && $bterm ne "NULL"} {
+      foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+      $bpin setPlacementStatus FIRM
       lappend placed $pin
     }
     set done 1
