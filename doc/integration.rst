@@ -45,6 +45,37 @@ footprint, pins and pin shapes, where timing allowed
 * The clock trees are unchanged; only their loads at the swapped
   registers' clock pins moved (about 3% of one pin each).
 
+Speed grade 1250 (release 1.2)
+------------------------------
+
+The 1250 grade runs ``clk`` at 800 ps for the chip's faster bin. It is a
+drop-in for release 1.1, and release 1.1 stays as released for the 1100
+bin. For the chip:
+
+* Nothing changes at the pins. Both levels place every pin from release
+  1.1's LEF, which is committed as the contract (``release/1.1``), and the
+  grade's sign-off compares ports, pins, pin order and outline with release
+  1.1's routed DEF. The die, the bump sites and the port budgets in
+  picoseconds are release 1.1's.
+* New views, written by ``make grade-1250-handoff`` into
+  ``build/handoff-1250`` with a manifest that names the grade: GDS, LEF,
+  Liberty at SS and FF, netlist, SPEF and SDC of each mode for both levels,
+  the tile's slice reports and the top's idle power. The Liberty views and
+  the SDC carry the 800 ps clock; the bounds between ``clk`` and ``pclk``
+  and on ``rst_n`` are one period of the grade, 800 ps.
+* The clock trees are new. The chip must balance its ``clk`` against the
+  grade's own insertion delay, from its Liberty view, not release 1.1's.
+* Power rises with the clock. At TT under the workload a tile takes
+  7.83 mW (release 1.1: 6.66 mW) and leaks 0.0336 mW (0.0084 mW), since its
+  repair needed faster cells: after the recovery 5.6% of the tile's cells
+  are SLVT and 30.6% LVT.
+* The top's grid has a strap of the starved net at each end of the spine
+  (``runs/grade_1250_grid.rst``); the supplies and the bump sites are
+  unchanged.
+
+The figures of the grade come from the development runs listed in
+``runs/README.rst``, not yet from a clean ``make signoff``.
+
 Run
 ---
 
