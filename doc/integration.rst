@@ -69,9 +69,14 @@ bin. For the chip:
   7.83 mW (release 1.1: 6.66 mW) and leaks 0.0336 mW (0.0084 mW), since its
   repair needed faster cells: after the recovery 5.6% of the tile's cells
   are SLVT and 30.6% LVT.
+* The block takes 140.57 mW at TT under the workload (release 1.1:
+  120.07 mW), and leaks 0.547 mW (0.139 mW).
+* Timing at sign-off: setup at SS +7.5 ps in the tile and +4.9 ps at the
+  top, hold at FF +8.3 and +7.6 ps; flat timing across the hierarchy passes
+  (+4.0 ps inside the tiles at SS, the least of its four groups).
 * The top's grid has a strap of the starved net at each end of the spine
   (``runs/grade_1250_grid.rst``); the supplies and the bump sites are
-  unchanged.
+  unchanged. The top's static drop is 1.23% (release 1.1: 2.35%).
 
 The figures of the grade come from the development runs listed in
 ``runs/README.rst``, not yet from a clean ``make signoff``.

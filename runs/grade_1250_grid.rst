@@ -102,8 +102,13 @@ is unchanged.
 Both runs were ``--only power,ir`` on the grade's routed top before the
 leakage recovery. Without a complete run of the tile on the same GDS the
 check counts no power for the tiles, so these figures leave the tiles'
-current out of the M7 to M9 grid. The full sign-off run of the grade
-counts each tile with its own run's power and gives the figure of record
-(``runs/signoff.rst``). Release 1.1's worst point was the same rail end
-with the tiles counted, so the tiles' current was not what set the worst
-drop there.
+current out of the M7 to M9 grid.
+
+With the tiles counted (each at the 7.83 mW of its own run), on the
+recovered layouts of the grade's final layout, the top's drop is 1.23%
+(8.6 mV), against 2.35% in release 1.1 and the share of 2.5%, for a block
+power of 140.57 mW against 120.07 mW (``signoff run
+signoff/palmas_smx_1250.toml --only power,ir,levels``; ``runs/signoff.rst``).
+The change gave far more than the 15 to 20% that the plan asked for,
+because it went to the rail ends that set the worst point rather than to
+the straps. The tile's own drop is 0.27% against its 0.5%.

@@ -104,3 +104,33 @@ drop 0.27%, power 7.83 mW and leakage 0.0336 mW at TT. The mutant check
 passes with the tile-pin testbench (27 of 30, ``runs/tile_mutants_1250.rst``);
 by the locked testbench alone, which is what a ``--release`` run counts,
 it is 25 of 30.
+
+Sign-off of the top on the recovered layout (``--record``, 52 minutes):
+27 checks passed, with setup +4.9 ps at SS and hold +7.6 ps at FF, and 29
+of 30 mutants. Power, IR and levels failed in that run only because the
+tile's run beside it had emptied the tile's report folder; run again with
+the report in place they passed (drop 1.23%, block power 140.57 mW,
+``runs/signoff.rst``). Our own checks on the recovered layouts all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, setup at SS (inside tiles, spine, spine to tile, tile to spine)
+     - +4.0, +8.9, +10.2, +10.4 ps
+   * - Flat timing, hold at FF
+     - +8.1, +8.9, +54.9, +16.9 ps
+   * - SLVT share
+     - tile 5.56%, top 0.90%, block 5.26% (limit 25%)
+   * - Idle power over full load
+     - block 5.37% (11.2 of 209.3 mW), tile 2.65%, top's own cells 30.3%
+   * - Utilization
+     - tile 62.7%, spine rows 65.3%, channels and aspect as release 1.1
+   * - Scan shift
+     - 33 chains at the top (3,720 shifts) and 2 in the tile
+   * - Slices
+     - 1,580 of 1,580 at 0.000 um, placed, routed and recovered
+
+Each fault run of these checks failed as it must, and the reset simulation
+of the grade's RTL passed with its fault run.

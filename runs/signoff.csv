@@ -18,6 +18,25 @@ palmas_smx,setup_slack_ns,0.039069
 palmas_smx,synth_cells,15406
 palmas_smx,timed_endpoints,33768
 palmas_smx,wire_length_um,540597
+palmas_smx_1250,bench_busy_end_ns,2185.2
+palmas_smx_1250,bench_busy_start_ns,373.2
+palmas_smx_1250,bench_idle_end_ns,3264.8
+palmas_smx_1250,bench_idle_start_ns,2384.8
+palmas_smx_1250,bench_latency_cycles,23
+palmas_smx_1250,bench_scores_per_cycle,32
+palmas_smx_1250,cell_area_um2,4487.29
+palmas_smx_1250,core_area_um2,6876.51
+palmas_smx_1250,die_area_um2,117112
+palmas_smx_1250,excepted_endpoints,368
+palmas_smx_1250,exceptions,18
+palmas_smx_1250,hold_slack_ns,0.007628
+palmas_smx_1250,max_delays_ns,10.8
+palmas_smx_1250,period_ns,0.8
+palmas_smx_1250,power_mw,140.569
+palmas_smx_1250,setup_slack_ns,0.004947
+palmas_smx_1250,synth_cells,15423
+palmas_smx_1250,timed_endpoints,33768
+palmas_smx_1250,wire_length_um,538092
 palmas_smx_leakage,bench_busy_end_ns,2438.39
 palmas_smx_leakage,bench_busy_start_ns,379.508
 palmas_smx_leakage,bench_idle_end_ns,3651.45

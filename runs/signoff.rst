@@ -41,6 +41,51 @@ the tile's score and its four attempts are in ``runs/tile_mutants.rst``.
 The release bars (``--release``) were not run, since nothing may be open
 under them.
 
+The 1250 grade, development runs
+--------------------------------
+
+The grade's configurations were run in full on the development build of
+the grade's final layouts (commit ``b009a10`` and the pins' fix after it;
+``runs/grade_1250_recovery.rst``), with ``--record``, so that
+``runs/signoff.csv`` holds their figures. This is not the clean run of a
+release; it will follow.
+
+The top's full run failed three checks for a reason outside the design: it
+was started beside the tile's run, which empties ``build/signoff/smx_tile_1250``
+first, so the top found no tile report::
+
+    ERROR levels       0 of 1 items passed, 0 s
+            error run: macro.report: there is no file build/signoff/smx_tile_1250/report.json
+    SIGNOFF FAIL palmas_smx_1250 (not signed off): 27 passed; failed: power, ir, levels
+
+Run again with the tile's report in place (``--only power,ir,levels``)::
+
+    PASS  power        4 of 4 items passed, 134 s
+            note: each smx_tile counts with the 7.832 mW of its own run
+    PASS  ir           2 of 2 items passed, 183 s
+    PASS  levels       1 of 1 items passed, 0 s
+
+The tile's run ended ``SIGNOFF PASS smx_tile_1250: 28 passed``. Figures:
+tile setup +7.5 ps and hold +8.3 ps, drop 0.27%, power 7.83 mW; top setup
++4.9 ps and hold +7.6 ps, drop 1.23%, block power 140.57 mW; mutants 27 of
+30 in the tile (with its tile-pin testbench) and 29 of 30 at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Passed
+     - Time
+   * - ``smx_tile_1250``
+     - SIGNOFF PASS
+     - 28 checks
+     - 30 minutes
+   * - ``palmas_smx_1250``
+     - SIGNOFF FAIL, then power, IR and levels PASS in a run of their own
+     - 27 checks, then the other 3
+     - 52 and 3 minutes
+
 The last lines of the two runs::
 
     OPEN  mutants      1 of 2 items passed, 1226 s

@@ -52,37 +52,81 @@ spine ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). `make handoff` writes
 release 1.1's views for chip integration, described in
 [doc/integration.rst](doc/integration.rst).
 
+## Release 1.2 in progress: the 1250 grade
+
+The chip's faster bin runs `clk` at 1.25 GHz (800 ps). The 1250 grade is a
+drop-in for release 1.1: the same pins in the same places, die, tile
+outline, floorplan and port budgets in picoseconds. It is built from the
+same RTL with the define `SMX_GRADE_1250`, in its own build folders
+(`make grade-1250-top grade-1250-eco`, `flow/grade_1250.mk`), and
+`make signoff` builds it after release 1.1. **It is not released yet:** its
+figures come from development runs of the commits listed in
+[runs/README.rst](runs/README.rst), and a clean, recorded `make signoff`
+of both grades is still to be run.
+
+- The trial at 800 ps ([runs/grade_1250_trial.rst](runs/grade_1250_trial.rst))
+  missed by 18.3 ps in the tile and 79.5 ps at `prob_ready`, so no pipeline
+  stage was added. Two blocks form their next state for both values of a
+  late port input (the FIFO's count and the west stage's ready), and the
+  latency stays at 23 cycles.
+- The layout keeps release 1.1's outline and takes every pin from release
+  1.1's committed LEF ([runs/grade_1250_recovery.rst](runs/grade_1250_recovery.rst)).
+- The top's grid gains a stack at each end of the spine, where release
+  1.1's worst drop sat ([runs/grade_1250_grid.rst](runs/grade_1250_grid.rst)).
+- The repair's SLVT cells were taken back to LVT, and LVT to RVT, where
+  timing allowed, with guard bands from the extraction correlation
+  ([runs/grade_1250_correlation.rst](runs/grade_1250_correlation.rst)).
+- The tile's sign-off (`signoff/smx_tile_1250.toml`) says **SIGNOFF PASS**
+  (28 checks). Its mutant check passes with a testbench at the tile's own
+  pins, 27 of 30 ([runs/tile_mutants_1250.rst](runs/tile_mutants_1250.rst));
+  by the locked testbench alone, which a `--release` run counts, it is 25.
+- The top's full sign-off run (`signoff/palmas_smx_1250.toml`) passed 27
+  checks, with setup +4.9 ps at SS and hold +7.6 ps at FF, and failed
+  power, IR and levels: it ran beside the tile's run, which had emptied
+  the tile's report folder when the top read it. Those three, run again
+  with the tile's report in place, passed: static drop 1.23% (release 1.1:
+  2.35%), block power 140.57 mW at TT. So every check of both levels has
+  passed, but the top has no single run that says SIGNOFF PASS yet; the
+  clean `make signoff` runs the levels one after the other.
+
+Release 1.1's LEFs and netlist digests are committed in
+[release/1.1](release/1.1/README.rst), and make checks the 1100 grade
+against them whenever it synthesizes or signs it off.
+
 ## Targets
 
 Measured by the release 1.1 run at commit `d16714c`
 ([runs/signoff.rst](runs/signoff.rst)) unless the row names another run of
 [runs/README.rst](runs/README.rst). Release 1.0's figures are in
-[runs/release_1_0.rst](runs/release_1_0.rst).
+[runs/release_1_0.rst](runs/release_1_0.rst). The 1250 grade's column
+comes from development runs of the grade's final layouts (the sign-off
+command with `--record` into `runs/signoff.csv`, and our own checks), not
+from a clean `make signoff`.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | sign-off: tile +17.4 ps, top +16.3 ps; flow: tile +13.0 ps, top +22.1 ps (release 1.0: sign-off +20.6 and +39.1 ps) | release 1.1 |
-| Hold at FF | slack >= 0 | sign-off: tile +10.7 ps, top +6.8 ps; flow: tile +10.8 ps, top +5.5 ps | release 1.1 |
-| Flat timing across the hierarchy | slack >= 0 | setup at SS: inside tiles +4.6, spine +18.5, spine to tile +28.6, tile to spine +27.7 ps; hold at FF: +10.8, +5.5, +54.4, +16.9 ps | release 1.1 (own checks) |
-| Leakage at TT under the workload, against release 1.0 | at least 40% less, tile and block (the ECO's target) | tile 0.00836 mW, down 41.0% from 0.01419 (sign-off); spine's own cells 0.00532 mW, down 50.2% from 0.01068 (sign-off); block down 41.5% (0.2377 to 0.1391 mW, spine and sixteen tiles) (own check: tile -41.0%, block -41.5%) | release 1.1 |
-| Leakage at SS (0.63 V, 100 C) under the workload, against release 1.0 | at least 35% less, tile and block (the ECO's target) | tile down 37.2%, block down 37.5% (1,485 uW from 2,375) | release 1.1 (own check) |
-| Total power at TT under the workload | not above release 1.0 (the ECO's target) | tile 6.664 mW (release 1.0: 6.746), block 120.07 mW (121.44) | release 1.1 |
-| Threshold voltage of the logic cells | (the ECO's method) | tile LVT 12,634 to 5,574, RVT 12,989 to 20,049; spine LVT 5,808 to 679, RVT 24,003 to 29,132; no cell moved, no wire changed | release 1.1 |
-| Throughput | 16 x LANES = 32 scores a cycle | 32.000 | release 1.1, testbench `workload` |
-| Latency, last score of a block to its first probability | <= 30 cycles | 23 | release 1.1, testbench `workload` |
-| Instances a tile | about 24,000 | 22,601 synthesized, 25,623 placed | release 1.0, unchanged by the ECO |
-| Instances at the top | about 15,000 (20,000 planned at two lanes) | 15,406 synthesized, 29,811 placed, besides the 16 tiles | release 1.0, unchanged by the ECO |
-| Starting utilization | 58% tiles, 56% spine rows | 58.5% tile; 55.5% spine rows at the freeze, 54.4% since the spine's clock gates, in the frozen rows | release 1.1 (placed databases), `top_place`, `spine_clock_gating` |
-| Die | about 1.3:1, channels <= 10 um | 391.824 x 298.890 um (1.311), 2.16 um between tiles, 9.99 um spine channels | release 1.1 |
-| Bit slices, every lane register within 2 um of its slot | placed and routed | 1,580 of 1,580 at 0.000 um, placed, routed and after the swap | release 1.1 |
-| SLVT share of instances | <= 25% | 0% at both levels | release 1.1 (own checks) |
-| Static IR drop | <= 3% (2.5% top, 0.5% tile) | tile 0.21% over its M6 pins, top 2.35% fed at the bump sites | release 1.1 |
-| Idle power over full load | <= 15% | block 4.42% (8.9 of 200.3 mW at TT), top's own cells 28.5% | release 1.1 (own checks) |
-| Clock gating | throughout | tiles and spine: 1,090 gates in the spine for 6,484 of its 6,620 flops | `spine_clock_gating` |
-| Mutants caught by the testbench | 26 of 30, and 14 of 20 in control logic | top: 29 of 30 and 18 of 20; tile: 25 of 30 and 19 of 20 (open) | release 1.1 |
-| Coverage, lines and branches | >= 90% | tile 100% and 100%, top 99.7% and 99.7% | release 1.1 |
-| Scan | every chain shifts | 33 chains of 1,847 to 1,848 flops at the top (185 on pclk), 2 of 1,646 in the tile, on the swapped netlists | release 1.1 |
-| Sign-off at both levels | SIGNOFF PASS | tile OPEN (mutants), top OPEN (levels, with the tile) | release 1.1 |
+| Target | Specification | 1100 grade, release 1.1 | 1250 grade, development runs | Run (1100 grade) |
+|---|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | sign-off: tile +17.4 ps, top +16.3 ps; flow: tile +13.0 ps, top +22.1 ps (release 1.0: sign-off +20.6 and +39.1 ps) | 800 ps: sign-off tile +7.5 ps, top +4.9 ps (`grade_1250_recovery`) | release 1.1 |
+| Hold at FF | slack >= 0 | sign-off: tile +10.7 ps, top +6.8 ps; flow: tile +10.8 ps, top +5.5 ps | sign-off tile +8.3 ps, top +7.6 ps | release 1.1 |
+| Flat timing across the hierarchy | slack >= 0 | setup at SS: inside tiles +4.6, spine +18.5, spine to tile +28.6, tile to spine +27.7 ps; hold at FF: +10.8, +5.5, +54.4, +16.9 ps | setup at SS: +4.0, +8.9, +10.2, +10.4 ps; hold at FF: +8.1, +8.9, +54.9, +16.9 ps (own checks) | release 1.1 (own checks) |
+| Leakage at TT under the workload, against release 1.0 | at least 40% less, tile and block (the ECO's target) | tile 0.00836 mW, down 41.0% from 0.01419 (sign-off); spine's own cells 0.00532 mW, down 50.2% from 0.01068 (sign-off); block down 41.5% (0.2377 to 0.1391 mW, spine and sixteen tiles) (own check: tile -41.0%, block -41.5%) | not a target of the grade: tile 0.0336 mW, 4.0 times release 1.1's (sign-off); spine's own cells 0.0097 mW; block 0.547 mW against release 1.1's 0.1391 mW | release 1.1 |
+| Leakage at SS (0.63 V, 100 C) under the workload, against release 1.0 | at least 35% less, tile and block (the ECO's target) | tile down 37.2%, block down 37.5% (1,485 uW from 2,375) | not measured | release 1.1 (own check) |
+| Total power at TT under the workload | not above release 1.0 (the ECO's target) | tile 6.664 mW (release 1.0: 6.746), block 120.07 mW (121.44) | tile 7.83 mW, block 140.57 mW (release 1.1: 120.07 mW) (sign-off) | release 1.1 |
+| Threshold voltage of the logic cells | (the ECO's method) | tile LVT 12,634 to 5,574, RVT 12,989 to 20,049; spine LVT 5,808 to 679, RVT 24,003 to 29,132; no cell moved, no wire changed | after the recovery: tile RVT 16,562, LVT 7,954, SLVT 1,444; spine RVT 26,496, LVT 2,533, SLVT 264 (`grade_1250_recovery`) | release 1.1 |
+| Throughput | 16 x LANES = 32 scores a cycle | 32.000 | 32.000 (testbench `workload`) | release 1.1, testbench `workload` |
+| Latency, last score of a block to its first probability | <= 30 cycles | 23 | 23 (testbench `workload`) | release 1.1, testbench `workload` |
+| Instances a tile | about 24,000 | 22,601 synthesized, 25,623 placed | 24,086 synthesized, 25,960 routed | release 1.0, unchanged by the ECO |
+| Instances at the top | about 15,000 (20,000 planned at two lanes) | 15,406 synthesized, 29,811 placed, besides the 16 tiles | 15,439 synthesized, 29,293 routed, besides the 16 tiles | release 1.0, unchanged by the ECO |
+| Starting utilization | 58% tiles, 56% spine rows | 58.5% tile; 55.5% spine rows at the freeze, 54.4% since the spine's clock gates, in the frozen rows | 59.8% tile in release 1.1's outline (`grade_1250_recovery`) | release 1.1 (placed databases), `top_place`, `spine_clock_gating` |
+| Die | about 1.3:1, channels <= 10 um | 391.824 x 298.890 um (1.311), 2.16 um between tiles, 9.99 um spine channels | the same (checked by `[frozen]`) | release 1.1 |
+| Bit slices, every lane register within 2 um of its slot | placed and routed | 1,580 of 1,580 at 0.000 um, placed, routed and after the swap | 1,580 of 1,580 at 0.000 um, placed, routed and recovered | release 1.1 |
+| SLVT share of instances | <= 25% | 0% at both levels | tile 5.56%, top 0.90%, block 5.26% (own checks) | release 1.1 (own checks) |
+| Static IR drop | <= 3% (2.5% top, 0.5% tile) | tile 0.21% over its M6 pins, top 2.35% fed at the bump sites | tile 0.27% (sign-off), top 1.23% fed at the bump sites (sign-off) | release 1.1 |
+| Idle power over full load | <= 15% | block 4.42% (8.9 of 200.3 mW at TT), top's own cells 28.5% | block 5.37% (11.2 of 209.3 mW at TT), top's own cells 30.3% (own checks) | release 1.1 (own checks) |
+| Clock gating | throughout | tiles and spine: 1,090 gates in the spine for 6,484 of its 6,620 flops | the same RTL gates | `spine_clock_gating` |
+| Mutants caught by the testbench | 26 of 30, and 14 of 20 in control logic | top: 29 of 30 and 18 of 20; tile: 25 of 30 and 19 of 20 (open) | tile 27 of 30 and 20 of 20 with the tile-pin testbench, 25 of 30 by the locked one alone (`tile_mutants_1250`); top 29 of 30 and 18 of 20 | release 1.1 |
+| Coverage, lines and branches | >= 90% | tile 100% and 100%, top 99.7% and 99.7% | tile and top pass (sign-off) | release 1.1 |
+| Scan | every chain shifts | 33 chains of 1,847 to 1,848 flops at the top (185 on pclk), 2 of 1,646 in the tile, on the swapped netlists | 33 chains at the top and 2 in the tile shift, on the recovered netlists (own check) | release 1.1 |
+| Sign-off at both levels | SIGNOFF PASS | tile OPEN (mutants), top OPEN (levels, with the tile) | tile SIGNOFF PASS, top every check passed, over a full run and a re-run of power, IR and levels | release 1.1 |
 
 ## Running it
 
