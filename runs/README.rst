@@ -329,6 +329,28 @@ tile's logs show none.
      - 0
      - 102,943 (tiles included)
      - `grade_1250_recovery`_
+   * - tile, 1250, recovery SLVT to LVT to RVT, bands 4 and 11 ps
+     - tile
+     - 2
+     - Vt swap on the routed tile, GDS
+     - +2.7 (sign-off +7.5)
+     - 0
+     - +8.1 (sign-off +8.3)
+     - no routing
+     - 0
+     - 8,633 cells swapped, SLVT 5,211 to 1,444
+     - `grade_1250_recovery`_
+   * - top, 1250, recovery with bands 9 and 18 ps and setup repair to 10 ps
+     - top
+     - 2
+     - Vt swap and repair on the routed top, GDS
+     - sign-off +4.9
+     - 0
+     - sign-off +7.6
+     - no routing
+     - 0
+     - 8,277 cells swapped, 121 repaired, SLVT 4,029 to 264
+     - `grade_1250_recovery`_
 
 .. _grade_1250_trial: grade_1250_trial.rst
 .. _grade_1250_grid: grade_1250_grid.rst
@@ -352,7 +374,9 @@ The testbench's first full run against the RTL is recorded in
 ``make ci`` builds in a new, empty folder for each run and removes it at
 the end. On a clean clone of commit ``3673c79`` with an empty home folder
 it passed in 16 min 24 s (984 s), and at commit ``d16714c`` in 14 min 15 s
-(855 s), beside a full ``make signoff`` on the same machine. The tile's mutant check is open there at
+(855 s), beside a full ``make signoff`` on the same machine. With the 1250
+grade's function checks and its tile through placement added, it passed at
+commit ``2903c00`` in 15 min 41 s (941 s). The tile's mutant check is open there at
 25 of 30 (26 needed), as listed in ``signoff/pending``; the top's passes.
 The full sign-off is recorded in `signoff`_, release 1.0 in
 `release_1_0`_, release 1.1 in `release_1_1`_ and its leakage ECO in
