@@ -134,7 +134,8 @@ described in the verification note.
        ``backpressure``, ``ready_drop``) on the grade at both levels, in
        the sign-off's bench check of ``smx_tile_1250`` and
        ``palmas_smx_1250``, and the grade's stall budget table in the
-       specification.
+       specification. Both bench checks passed in the release 1.2 run
+       (commit ``d7aefbe``).
    * - R13
      - A top grid sized from the clock ratio alone gives 2.35% x 1.136 x
        1.06 x 0.9 = 2.55% of drop, over the top's 2.5% share.
@@ -143,7 +144,8 @@ described in the verification note.
        sustained workload, planning 15 to 20% less drop. The shares stay
        2.5% (top) and 0.5% (tile).
      - The sign-off IR check of the grade at both levels, with the power
-       beside the grid decision in ``runs/grade_1250_grid.rst``.
+       beside the grid decision in ``runs/grade_1250_grid.rst``. In the
+       release 1.2 run: 0.27% in the tile, 1.23% at the top.
    * - R14
      - One netlist comparison protected release 1.1. A later change of
        shared pin or band code moves a pin in the rebuilt release 1.1 and
@@ -158,7 +160,8 @@ described in the verification note.
      - ``[[rebuilt]]`` in ``smx_tile_leakage`` and ``palmas_smx_leakage``,
        the digest check in CI and ``make signoff`` with its fault run
        (``make netlist-digest-fault``), and ``[frozen]`` in both grade
-       configurations.
+       configurations. All passed in the release 1.2 run, and the digest's
+       fault run failed as it must.
    * - S1
      - A pass's two sum words and the next pass's first rescale word meet
        on the tile's statistics output when the gap between passes is two

@@ -523,6 +523,23 @@ the channels, the tile places and every pin. The grade's configurations
 check this against release 1.1's routed DEF (``[frozen]``: ports, pins, pin
 order and outline at both levels).
 
+The pictures are the grade's routed top level and tile, drawn by ``make
+grade-1250-pictures`` from the final DEFs in the release 1.2 run (commit
+``d7aefbe``, ``runs/release_1_2.rst``), with the supply nets hidden as
+above; the run drew them byte for byte as committed. The recovery that
+follows changes cell flavours only, no place and no wire. Against release
+1.1's pictures the top shows the same tile places, channels and APB and
+scan wires over tile 4; the spine's cells and buses and the tile's routing
+are the grade's own.
+
+.. image:: images/palmas_smx_1250_routed.png
+   :width: 60%
+   :alt: Routed top level of the 1250 grade, 391.824 x 298.890 um
+
+.. image:: images/smx_tile_1250_routed.png
+   :width: 15%
+   :alt: Routed tile of the 1250 grade, 47.088 x 130.680 um
+
 * Outline. Synthesized against 800 ps, the tile has 24,086 cells against
   22,601, and its area would have given a 47.952 x 133.38 um tile and a
   398.7 x 304.3 um die. The grade's flow holds the released outline

@@ -8,9 +8,12 @@ are routed to GDS. The top has a clock tree of its own that is balanced
 against the tiles' trees, so the chip sees an insertion delay at ``clk`` and
 ``pclk`` and must allow for it.
 
-The block is not signed off. The sign-off command says SIGNOFF OPEN at
-both levels: the tile's mutant score is open, and the top's levels item is
-open with it. Every other check of the command passed at both levels.
+Release 1.2 (commit ``d7aefbe``) holds two speed grades. The 1250 grade
+(``clk`` at 800 ps) is signed off: the sign-off command says SIGNOFF PASS at
+both levels. The 1100 grade (909 ps, release 1.1 as released) is not: the
+command says SIGNOFF OPEN at both levels, since the tile's mutant score is
+open and the top's levels item is open with it. Every other check of the
+command passed at both levels of both grades (``runs/release_1_2.rst``).
 
 Release 1.1
 -----------
@@ -57,6 +60,10 @@ bin. For the chip:
   grade's sign-off compares ports, pins, pin order and outline with release
   1.1's routed DEF. The die, the bump sites and the port budgets in
   picoseconds are release 1.1's.
+* The grade's LEFs equal release 1.1's but for a header line that names
+  the generator and an obstruction on the SLVT implant layers (``SLVTN``,
+  ``SLVTP``) over the whole outline, since the grade holds SLVT cells
+  (compared on the views of the release 1.2 run).
 * New views, written by ``make grade-1250-handoff`` into
   ``build/handoff-1250`` with a manifest that names the grade: GDS, LEF,
   Liberty at SS and FF, netlist, SPEF and SDC of each mode for both levels,
@@ -78,15 +85,19 @@ bin. For the chip:
   (``runs/grade_1250_grid.rst``); the supplies and the bump sites are
   unchanged. The top's static drop is 1.23% (release 1.1: 2.35%).
 
-The figures of the grade come from the development runs listed in
-``runs/README.rst``, not yet from a clean ``make signoff``.
+The figures of the grade come from the release 1.2 run, ``make signoff``
+on a clean checkout of commit ``d7aefbe`` (``runs/release_1_2.rst``), which
+gave the same figures as the grade's development runs in
+``runs/README.rst``. Its manifest names grade 1250, release 1.2 and the
+commit.
 
 Run
 ---
 
-Every figure below comes from the release 1.1 run, ``make signoff`` on a
-clean checkout of commit ``0cfd254`` (``runs/release_1_1.rst`` and
-``runs/signoff.rst``), unless it names another. Figures of the layout
+Every figure below is the 1100 grade's and comes from the release 1.1
+run, ``make signoff`` on a clean checkout of commit ``d16714c``
+(``runs/release_1_1.rst`` and ``runs/signoff.rst``), unless it names
+another; the release 1.2 run gave the same figures for that grade. Figures of the layout
 itself (pins, supplies, die) are those of release 1.0's layout, which the
 ECO did not change. Each table of figures carries a comment that names the
 report it was read from.

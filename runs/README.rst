@@ -351,6 +351,28 @@ tile's logs show none.
      - 0
      - 8,277 cells swapped, 121 repaired, SLVT 4,029 to 264
      - `grade_1250_recovery`_
+   * - tile, 1250, clean ``make signoff`` of commit ``d7aefbe`` (release 1.2)
+     - tile
+     - 2
+     - GDS and recovery, from RTL
+     - sign-off +7.5
+     - 0
+     - sign-off +8.3
+     - 0 congested edges
+     - 0
+     - the row above's cells by flavour (RVT 16,562, LVT 7,954, SLVT 1,444); SIGNOFF PASS
+     - `release_1_2`_
+   * - top, 1250, clean ``make signoff`` of commit ``d7aefbe`` (release 1.2)
+     - top
+     - 2
+     - GDS and recovery, from RTL
+     - sign-off +4.9
+     - 0
+     - sign-off +7.6
+     - 98 congested edges, 1 left over capacity
+     - 0
+     - the row above's cells by flavour (RVT 26,496, LVT 2,533, SLVT 264); SIGNOFF PASS
+     - `release_1_2`_
 
 .. _grade_1250_trial: grade_1250_trial.rst
 .. _grade_1250_grid: grade_1250_grid.rst
@@ -366,6 +388,7 @@ tile's logs show none.
 .. _clock_tree: clock_tree.rst
 .. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst
+.. _release_1_2: release_1_2.rst
 .. _leakage_recovery: leakage_recovery.rst
 
 The testbench's first full run against the RTL is recorded in
@@ -376,10 +399,13 @@ the end. On a clean clone of commit ``3673c79`` with an empty home folder
 it passed in 16 min 24 s (984 s), and at commit ``d16714c`` in 14 min 15 s
 (855 s), beside a full ``make signoff`` on the same machine. With the 1250
 grade's function checks and its tile through placement added, it passed at
-commit ``2903c00`` in 15 min 41 s (941 s). The tile's mutant check is open there at
+commit ``2903c00`` in 15 min 41 s (941 s), and at commit ``d7aefbe``, the
+release 1.2 commit, in 17 min 57 s (1,077 s) beside that release's full
+``make signoff``. The tile's mutant check is open there at
 25 of 30 (26 needed), as listed in ``signoff/pending``; the top's passes.
 The full sign-off is recorded in `signoff`_, release 1.0 in
-`release_1_0`_, release 1.1 in `release_1_1`_ and its leakage ECO in
+`release_1_0`_, release 1.1 in `release_1_1`_, release 1.2 in
+`release_1_2`_, release 1.1's leakage ECO in
 `leakage_recovery`_, the RTL freeze in `rtl_freeze <rtl_freeze.rst>`_, the checks
 of our own in `own_checks <own_checks.rst>`_, and the tile's mutant score
 in `tile_mutants <tile_mutants.rst>`_.

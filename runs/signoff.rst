@@ -2,6 +2,158 @@ Full sign-off at both levels
 ============================
 
 ``make signoff SIGNOFF_RECORD=--record`` ran on a clean checkout of commit
+``d7aefbe`` with an empty build folder and an empty home folder: release
+1.1's build and checks as below, the 1100 grade's netlist digests against
+release 1.1's, then the 1250 grade from RTL to GDS at both levels with its
+recovery, the sign-off command in full on the grade's configurations
+(``signoff/smx_tile_1250.toml``, then ``signoff/palmas_smx_1250.toml``),
+our own checks with their fault runs on the grade's layouts and the
+grade's hand-off. Every step passed, and the run took 3 h 24 min (12,267 s)
+on 15 cores. This is the release 1.2 run (``runs/release_1_2.rst``). The
+lock check reads N/A there, because the checkout had no lock beside it; CI
+compares the lock. The run wrote its figures into ``runs/signoff.csv``, and
+the file came out unchanged: each figure equals the one committed before
+from release 1.1's run and the grade's development runs.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Passed
+     - Not passed
+     - Time
+   * - ``smx_tile_leakage``
+     - SIGNOFF OPEN
+     - 27 checks
+     - mutants, open at 25 of 30 caught (row ``smx_tile_leakage:mutants``)
+     - 29 minutes
+   * - ``palmas_smx_leakage``
+     - SIGNOFF OPEN
+     - 29 checks
+     - levels, open because the tile's run says OPEN (row
+       ``palmas_smx_leakage:levels``)
+     - 54 minutes
+   * - ``smx_tile_1250``
+     - **SIGNOFF PASS**
+     - 27 checks
+     - none
+     - 21 minutes
+   * - ``palmas_smx_1250``
+     - **SIGNOFF PASS**
+     - 29 checks
+     - none
+     - 46 minutes
+
+The last lines of the four runs::
+
+    SIGNOFF OPEN smx_tile_leakage (not signed off): 27 passed; open: mutants; not applicable: lock, macros, antenna, levels, faults, record
+    SIGNOFF OPEN palmas_smx_leakage (not signed off): 29 passed; open: levels; not applicable: lock, antenna, faults, record
+    SIGNOFF PASS smx_tile_1250: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS palmas_smx_1250: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The 1100 configurations pass ``rebuilt`` besides release 1.1's checks
+(release 1.1's committed LEF against the LEF written again from the ECO's
+databases); their figures are release 1.1's, given below. The release bars
+(``--release``) were not run. At the grade's tile the mutant check's note
+reads ``all: 83.3% by the design's own bench alone, which is what binds at
+a release``: 25 of 30, where the run itself, with the tile-pin testbench,
+counts 27 (``runs/tile_mutants_1250.rst``).
+
+The 1250 grade
+--------------
+
+From ``report.json`` of each configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``smx_tile_1250``
+     - ``palmas_smx_1250``
+   * - Setup slack, worst corner (SS), both modes, at 800 ps
+     - +7.5 ps
+     - +4.9 ps
+   * - Hold slack, worst corner (FF), both modes
+     - +8.3 ps
+     - +7.6 ps
+   * - Setup slack in shift mode at SS
+     - +7,712 ps
+     - +140.1 ps
+   * - Clock latency, skew at SS
+     - 287 ps, 17.6 ps
+     - 585 ps, 20.1 ps (the top's own registers)
+   * - Port registers from their mean, SS; clock slew at the registers, TT
+     - 9.0 ps; 29.7 ps
+     - 12.2 ps; 20.3 ps
+   * - Static IR drop
+     - 0.27%, over its M6 pins
+     - 1.23% (8.59 mV) at the bump sites, limit 2.5%
+   * - Power (workload, TT)
+     - 7.83 mW
+     - 140.57 mW, 125.32 mW of it in the tiles
+   * - Leakage (workload, TT)
+     - 0.0336 mW
+     - 0.0097 mW, the spine's own cells
+   * - Cells
+     - 24,086 synthesized, 25,960 placed
+     - 15,423 synthesized, 29,293 placed
+   * - Against release 1.1's routed DEF: cells added, removed, moved,
+       resized; nets rerouted (the grade is a new layout in the same
+       outline and pins)
+     - 4,500; 4,163; 19,863; 17,329; 29,793
+     - 7,253; 7,771; 22,037; 5,972; 36,913
+   * - Mutants (all, control)
+     - 90.0%, 100% (83.3% by the locked testbench alone)
+     - 96.7%, 90.0%
+   * - Coverage, lines and branches
+     - 100%, 100%
+     - 99.7%, 99.7%
+   * - Wire length
+     - 115,743 um
+     - 538,092 um
+   * - DRC
+     - 0 judged markers
+     - 0 judged markers
+
+The grade's own checks in the same run::
+
+    SCAN PASS: 2 chains, 3316 shifts
+    SCAN PASS: 33 chains, 3720 shifts
+    RESET PASS
+    Flat timing at ss: PASS (setup slack in ps: inside tiles +4.0, inside the spine +8.9, spine to tile +10.2, tile to spine +10.4)
+    Flat timing at ff: PASS (hold slack in ps: inside tiles +8.1, inside the spine +8.9, spine to tile +54.9, tile to spine +16.9)
+    Idle power ratio: PASS (block 5.37% (11.239 of 209.344 mW), tile 2.65%, top 30.31%, limit 15%)
+    SLVT share: PASS (tile 5.56%, top 0.90%, block 5.26%, limit 25%)
+    Utilization of the tile: PASS (tile 62.7%)
+    Utilization of the top: PASS (spine rows 65.3%, spine channels 9.990 and 9.990 um, tile channels 2.160 to 2.160 um, aspect 1.311)
+    Hand-off read-back: PASS
+    Hand-off manifest: PASS, 21 files in /tmp/release12/build/handoff-1250/MANIFEST.txt
+
+Every fault run failed as it must: flat timing (tile to spine -265.0 ps at
+SS, spine to tile -190.3 ps at FF), idle power with every gate held open
+(block 84.30%), SLVT share (tile 100.00%, block 93.47%), utilization (tile
+channels 2.106 to 2.214 um), the reset simulation (one unknown output) and
+the hand-off read-back (a cut Liberty, a cut GDS and an SDC with a
+``source`` line).
+
+Before the release run, the grade's configurations ran on the development
+build of the same layouts (commit ``b009a10`` and the pins' fix after it).
+The tile said SIGNOFF PASS with 28 checks, the lock among them. The top's
+full run failed power, IR and levels for a reason outside the design: it
+was started beside the tile's run, which empties
+``build/signoff/smx_tile_1250`` first, so the top found no tile report
+(``macro.report: there is no file build/signoff/smx_tile_1250/report.json``);
+those three passed when run again with the report in place. ``make
+signoff`` runs the two levels one after the other.
+
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_RECORD=--record`` ran on a clean checkout of commit
 ``d16714c`` with an empty build folder and an empty home folder: both
 levels from synthesis to GDS as release 1.0, the top's equivalence proof,
 the leakage ECO of both levels (``runs/leakage_recovery.rst``), the
@@ -10,14 +162,11 @@ sign-off command in full on the ECO's configurations
 the scan shift, reset, flat timing, idle power, SLVT, leakage and
 utilization checks with their fault runs on the swapped layouts, and the
 hand-off views with their read-back and its fault run. Every step passed,
-and the run took 92 minutes (5,529 s) on 15 cores. This is
-the release 1.1 run (``runs/release_1_1.rst``). The lock check reads N/A
-there, because the checkout had no lock beside it; CI compares the lock.
-``runs/signoff.csv`` holds the figures that this run wrote, under the ECO
-configurations' names beside release 1.0's.
+and the run took 92 minutes (5,529 s) on 15 cores. This is the release 1.1
+run (``runs/release_1_1.rst``). The release 1.2 run gave the same figures.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -41,50 +190,6 @@ the tile's score and its four attempts are in ``runs/tile_mutants.rst``.
 The release bars (``--release``) were not run, since nothing may be open
 under them.
 
-The 1250 grade, development runs
---------------------------------
-
-The grade's configurations were run in full on the development build of
-the grade's final layouts (commit ``b009a10`` and the pins' fix after it;
-``runs/grade_1250_recovery.rst``), with ``--record``, so that
-``runs/signoff.csv`` holds their figures. This is not the clean run of a
-release; it will follow.
-
-The top's full run failed three checks for a reason outside the design: it
-was started beside the tile's run, which empties ``build/signoff/smx_tile_1250``
-first, so the top found no tile report::
-
-    ERROR levels       0 of 1 items passed, 0 s
-            error run: macro.report: there is no file build/signoff/smx_tile_1250/report.json
-    SIGNOFF FAIL palmas_smx_1250 (not signed off): 27 passed; failed: power, ir, levels
-
-Run again with the tile's report in place (``--only power,ir,levels``)::
-
-    PASS  power        4 of 4 items passed, 134 s
-            note: each smx_tile counts with the 7.832 mW of its own run
-    PASS  ir           2 of 2 items passed, 183 s
-    PASS  levels       1 of 1 items passed, 0 s
-
-The tile's run ended ``SIGNOFF PASS smx_tile_1250: 28 passed``. Figures:
-tile setup +7.5 ps and hold +8.3 ps, drop 0.27%, power 7.83 mW; top setup
-+4.9 ps and hold +7.6 ps, drop 1.23%, block power 140.57 mW; mutants 27 of
-30 in the tile (with its tile-pin testbench) and 29 of 30 at the top.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Configuration
-     - Verdict
-     - Passed
-     - Time
-   * - ``smx_tile_1250``
-     - SIGNOFF PASS
-     - 28 checks
-     - 30 minutes
-   * - ``palmas_smx_1250``
-     - SIGNOFF FAIL, then power, IR and levels PASS in a run of their own
-     - 27 checks, then the other 3
-     - 52 and 3 minutes
 
 The last lines of the two runs::
 
@@ -96,7 +201,7 @@ The last lines of the two runs::
     SIGNOFF OPEN palmas_smx_leakage (not signed off): 28 passed; open: levels; not applicable: lock, antenna, rebuilt, faults, record
 
 Figures
--------
+~~~~~~~
 
 From ``report.json`` of each configuration; release 1.0's from the release
 1.0 run below.
@@ -150,7 +255,7 @@ and hold +10.8 ps for the tile and setup +22.1 ps and hold +5.5 ps for the
 top.
 
 Checks of our own in the same run
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
