@@ -62,13 +62,21 @@ and figures are release 1.1's. The lock check reads N/A in all four,
 because the checkout had no lock beside it; CI compares the lock.
 
 **The 1250 grade is signed off at both levels.** The 1100 grade is not:
-its two open items are release 1.1's, unchanged. The release bars
-(``signoff run --release``) were not run. They would not pass at the
-grade's tile either: its mutant check passes with the testbench at the
-tile's own pins, 27 of 30, while the sign-off command notes that by the
-design's own bench alone, which is what binds at a release, the score is
-83.3%, 25 of 30 (``runs/tile_mutants_1250.rst``). No ``signoff/pending``
-row stands for it, since nothing fails in a run without ``--release``.
+its two open items are release 1.1's, unchanged. The release bars are not
+part of ``make signoff``. At the grade's tile they were run afterwards on
+the same build (``signoff run signoff/smx_tile_1250.toml --release``), and
+fail on the mutant score alone::
+
+    FAIL  mutants      1 of 2 items passed, 937 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    SIGNOFF FAIL smx_tile_1250 (not signed off): 27 passed; failed: mutants; not applicable: lock, macros, antenna, rebuilt, levels, faults
+
+At a release only the design's own bench counts; the tile-pin testbench
+that brings the run without ``--release`` to 27 of 30 does not
+(``runs/tile_mutants_1250.rst``). No ``signoff/pending`` row stands for
+it, since nothing fails in a run without ``--release``, and the
+sign-off command's rule is that a row under which nothing fails must be
+removed. The top's release bars were not run.
 
 The 1250 grade at sign-off
 --------------------------
@@ -228,7 +236,8 @@ Misses
 * ``smx_tile_leakage:mutants`` and ``palmas_smx_leakage:levels`` of the
   1100 grade, open as in release 1.1.
 * Not a miss of this run, but open at a release: the grade's tile reads 25
-  of 30 mutants by the locked testbench alone. Its three survivors under
+  of 30 mutants by the locked testbench alone, and its ``--release`` run
+  fails on that item alone. Its three survivors under
   the tile-pin testbench (4, 15 and 22, all in ``smx_rescale``)
   are those of ``runs/tile_mutants_1250.rst``.
 

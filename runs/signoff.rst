@@ -57,11 +57,14 @@ The last lines of the four runs::
 
 The 1100 configurations pass ``rebuilt`` besides release 1.1's checks
 (release 1.1's committed LEF against the LEF written again from the ECO's
-databases); their figures are release 1.1's, given below. The release bars
-(``--release``) were not run. At the grade's tile the mutant check's note
-reads ``all: 83.3% by the design's own bench alone, which is what binds at
-a release``: 25 of 30, where the run itself, with the tile-pin testbench,
-counts 27 (``runs/tile_mutants_1250.rst``).
+databases); their figures are release 1.1's, given below. At the grade's
+tile the mutant check's note reads ``all: 83.3% by the design's own bench
+alone, which is what binds at a release``: 25 of 30, where the run itself,
+with the tile-pin testbench, counts 27 (``runs/tile_mutants_1250.rst``).
+The release bars (``--release``) are not part of ``make signoff``; run on
+the grade's tile afterwards, on the same build, they fail on that item
+alone (``SIGNOFF FAIL smx_tile_1250 (not signed off): 27 passed; failed:
+mutants``, ``runs/release_1_2.rst``).
 
 The 1250 grade
 --------------

@@ -38,12 +38,14 @@ SIGNOFF_RECORD=--record` of that commit passed every step in 3 h 24 min
   values that no input at the top's pins produces; four attempts to raise
   the score are recorded in [runs/tile_mutants.rst](runs/tile_mutants.rst).
   Both items stand in `signoff/pending`.
-- The release bars (`signoff run --release`) were not run. They would not
-  pass at either grade's tile: the 1250 tile's mutant check passes with a
-  testbench at the tile's own pins, 27 of 30
-  ([runs/tile_mutants_1250.rst](runs/tile_mutants_1250.rst)), while by the
-  locked testbench alone, which binds at a release, it is 25 of 30, as at
-  the 1100 grade.
+- **Neither grade passes the release bars.** The 1250 tile's mutant check
+  passes with a testbench at the tile's own pins, 27 of 30
+  ([runs/tile_mutants_1250.rst](runs/tile_mutants_1250.rst)), but at a
+  release only the locked testbench counts, and it catches 25 of 30: `signoff
+  run signoff/smx_tile_1250.toml --release`, run on the release build after
+  `make signoff`, says SIGNOFF FAIL on that item alone, with the other 27
+  checks passed. The 1100 grade is open on the same score; the top's
+  release bars were not run.
 
 Every other check of the sign-off command passes at both levels of both
 grades, DRC, LVS, IR drop, clocks, slack at every corner and mode, and the
@@ -131,7 +133,7 @@ release 1.1's figures, figure for figure (its sign-off figures in
 | Coverage, lines and branches | >= 90% | tile 100% and 100%, top 99.7% and 99.7% | tile 100% and 100%, top 99.7% and 99.7% | release 1.2 (sign-off) |
 | Scan | every chain shifts | 33 chains of 1,847 to 1,848 flops at the top (185 on pclk), 2 of 1,646 in the tile | the same chains, on the recovered netlists | release 1.2 (own check) |
 | Drop-in for release 1.1 | the same ports, pins, pin order and outline | (release 1.1 itself; `rebuilt` LEF check passes) | `[frozen]` passes at both levels against release 1.1's routed DEF | release 1.2 (sign-off) |
-| Sign-off at both levels | SIGNOFF PASS | tile OPEN (mutants), top OPEN (levels, with the tile) | **SIGNOFF PASS** at the tile and the top | release 1.2 |
+| Sign-off at both levels | SIGNOFF PASS | tile OPEN (mutants), top OPEN (levels, with the tile) | **SIGNOFF PASS** at the tile and the top; at the release bars the tile fails on mutants (25 of 30) | release 1.2; the tile's `--release` run after it |
 
 ## Running it
 
