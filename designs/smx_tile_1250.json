@@ -36,37 +36,27 @@
   "sync": true
  },
  "bench": {
-  "top": "palmas_smx_tb",
+  "top": "smx_tile_tb",
   "files": [
-   "rtl/palmas_smx.sv",
-   "rtl/smx_apb_regs.sv",
-   "rtl/smx_config_sync.sv",
-   "rtl/smx_status_sync.sv",
-   "rtl/smx_sync.sv",
-   "rtl/smx_reset_stretch.sv",
-   "rtl/smx_sequencer.sv",
-   "rtl/smx_west_stage.sv",
-   "rtl/smx_east_stage.sv",
-   "rtl/smx_fifo.sv",
-   "tb/palmas_smx_tb.sv"
+   "tests/tile_bench/smx_tile_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases/tile"
   ],
-  "instance": "dut.g_tile[7].u_tile",
+  "defines": [
+   "SMX_GRADE_1250"
+  ],
   "plusargs": [
    "+test=workload",
-   "+test=backpressure",
-   "+test=backpressure +seed=2",
-   "+test=ready_drop",
+   "+test=steady",
+   "+test=stalled",
+   "+test=random",
    "+test=stall_phases",
-   "+test=sums",
+   "+test=special_values",
    "+test=config",
-   "+test=core_reset",
-   "+test=apb_reset",
-   "+test=apb_errors",
-   "+test=special_values"
+   "+test=sums",
+   "+test=reset"
   ],
   "timescale": "1ns/1ps"
  },

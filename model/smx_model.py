@@ -369,6 +369,25 @@ def tile_stream(beats, lanes):
     Returns the probability beats as (first, last, codes) and the statistics
     words as (kind, words), in the order in which the tile presents them.
     """
+    for beat in beats:
+        assert (beat["cap"] >> 7) & 0xFF < 141, "CAP below 2^14"
+    return _tile_outputs(beats, lanes)
+
+
+def tile_cap(cap_bits):
+    """CAP as the tile's cap multiply uses it: the sign bit is dropped, and
+    from 2^14 up the shift of the product stops at zero, so a larger
+    exponent acts as that of 2^14."""
+    exponent = min((cap_bits >> 7) & 0xFF, 141)
+    return (exponent << 7) | (cap_bits & 0x7F)
+
+
+def tile_stream_any_cap(beats, lanes):
+    """tile_stream for any CAP code, as the tile's pins allow."""
+    return _tile_outputs([dict(beat, cap=tile_cap(beat["cap"])) for beat in beats], lanes)
+
+
+def _tile_outputs(beats, lanes):
     prob, stat = [], []
     running = [None] * lanes
     row_sum = [0] * lanes
@@ -379,7 +398,6 @@ def tile_stream(beats, lanes):
     for beat in beats:
         column = beat["column"]
         assert not block_start or column == 0, "a block starts with column 0"
-        assert (beat["cap"] >> 7) & 0xFF < 141, "CAP below 2^14"
         block_start = False
         for lane in range(lanes):
             capped = capped_score(beat["scores"][lane], beat["scale"], beat["cap"] & 0x7FFF)
@@ -629,6 +647,16 @@ def selftest():
         check(f"tile pins KEY_LEN {key_len} rescale", [word[1] for word in got["stat"] if word[0] == 0], expected["rescale"])
         sums = [(high << 16) | low for high, low in zip(got["stat"][-2][1], got["stat"][-1][1])]
         check(f"tile pins KEY_LEN {key_len} sum", sums, expected["sum"])
+        check(f"tile pins any CAP, KEY_LEN {key_len}", tile_stream_any_cap(beats, 2), got)
+
+    # CAP at the tile's pins: the sign is dropped, and the shift stops at 2^14
+    def with_cap(beats, cap_bits):
+        return [dict(beat, cap=cap_bits) for beat in beats]
+    check("tile pins CAP sign", tile_stream_any_cap(with_cap(beats, 0xC27F), 2), tile_stream(beats, 2))
+    check("tile pins CAP 2^15", tile_stream_any_cap(with_cap(beats, 0x4700), 2),
+          _tile_outputs(with_cap(beats, 0x4680), 2))
+    check("tile pins CAP infinite", tile_stream_any_cap(with_cap(beats, 0x7F80), 2)["prob"],
+          tile_stream_any_cap(with_cap(beats, 0x4680), 2)["prob"])
 
     for failure in failures:
         print("FAIL", failure)

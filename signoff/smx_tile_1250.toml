@@ -28,13 +28,3 @@ gds = "build/g1250/tile/flow/results/asap7/smx_tile/$variant/6_final.gds"
 start = "build/tile/flow/results/asap7/smx_tile/leakage/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1250 grade is a drop-in for release 1.1: the tile keeps its outline and every pin in place; only the pipeline, the Vt mix, the clock tree and the grid change"
-
-# The tile driven at its own pins: repeated columns, row sums below 1.0 and
-# random inputs between beats, none of which the top sends
-# (runs/tile_mutants_1250.rst).
-[[extra_bench]]
-top = "tb_tile_pins"
-files = ["tests/tile_bench/tb_tile_pins.sv"]
-defines = ["SMX_GRADE_1250"]
-plusargs = ["+test=steady", "+test=stalled +seed=1", "+test=stalled +seed=2"]
-timescale = "1ns/1ps"

@@ -6,6 +6,11 @@ cd "$root"
 
 # VECTORS
 python3 tests/tile_bench/make_vectors.py --check || exit 1
+python3 tests/tile_bench/make_workload.py || exit 1
 
-# RUNS (the same list as the extra bench in signoff/smx_tile_1250.toml)
-tools/tile_bench.sh "+test=steady" "+test=stalled +seed=1" "+test=stalled +seed=2" "$@"
+# RUNS OF BOTH GRADES
+status=0
+for grade in 1100 1250; do
+  tools/tile_bench.sh "$grade" "$@" || status=1
+done
+exit $status
