@@ -263,6 +263,8 @@ ci-model:
 	python3 model/smx_model.py --selftest
 	python3 model/word_lengths.py --no-write > /dev/null
 	python3 tests/cases/make_cases.py --check
+	python3 tests/tile_bench/make_vectors.py --check
+	python3 tests/tile_bench/make_workload.py
 
 ci-lane:
 	tests/lane/run.sh
@@ -303,16 +305,19 @@ ci-faults: slice-report-tile-fault check-floorplan-tile-fault scan-shift-tile-fa
 # 1.2) in its own build folders (flow/grade_1250.mk). Every step runs, and the target fails at the
 # end if any of them failed. SIGNOFF_RECORD=--record writes the figures
 # into runs/signoff.csv. Release 1.0's configurations (signoff/smx_tile.toml,
-# signoff/palmas_smx.toml) run on the same build afterwards.
+# signoff/palmas_smx.toml) run on the same build afterwards. The four
+# configurations are judged at the release bars (SIGNOFF_RELEASE=, to
+# leave them out).
 # The utilization targets are those of the start, so that check reads the
 # placed databases.
+SIGNOFF_RELEASE ?= --release
 OWN_ROUTED_CHECKS = flat-timing-ss flat-timing-ff power-ratio vt-share leakage-ratio
 SIGNOFF_STEPS = \
   "tile layout:$(MAKE) --no-print-directory finish-tile slice-report-tile slice-report-tile-routed tile-picture-final" \
   "top layout:$(MAKE) --no-print-directory equiv-top top-finish top-gds-dedupe-fault top-picture-final TILE_STAGE=6_final" \
   "leakage ECO:$(MAKE) --no-print-directory eco slice-report-tile-leakage release-lef netlist-digest-fault" \
-  "tile sign-off:signoff run signoff/smx_tile_leakage.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
-  "top sign-off:signoff run signoff/palmas_smx_leakage.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
+  "tile sign-off:signoff run signoff/smx_tile_leakage.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
+  "top sign-off:signoff run signoff/palmas_smx_leakage.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
   "scan shift:$(MAKE) --no-print-directory scan-shift-tile scan-shift-top SCAN_STAGE=6_final SCAN_VARIANT=leakage" \
   "reset simulation:$(MAKE) --no-print-directory reset-sim" \
   "own checks:$(MAKE) --no-print-directory $(OWN_ROUTED_CHECKS) OWN_STAGE=leakage" \
@@ -322,8 +327,8 @@ SIGNOFF_STEPS = \
   "hand-off fault:$(MAKE) --no-print-directory handoff-fault" \
   "1250 layout:$(MAKE) --no-print-directory grade-1250-top grade-1250-pictures" \
   "1250 leakage ECO:$(MAKE) --no-print-directory grade-1250-eco" \
-  "1250 tile sign-off:signoff run signoff/smx_tile_1250.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
-  "1250 top sign-off:signoff run signoff/palmas_smx_1250.toml -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
+  "1250 tile sign-off:signoff run signoff/smx_tile_1250.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
+  "1250 top sign-off:signoff run signoff/palmas_smx_1250.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
   "1250 scan shift:$(MAKE) --no-print-directory grade-1250-scan" \
   "1250 reset simulation:$(MAKE) --no-print-directory grade-1250-reset" \
   "1250 own checks:$(MAKE) --no-print-directory grade-1250-own-checks" \
