@@ -540,3 +540,13 @@ cycles.
      - in, in, out
      - 1, 2, 2
      - scan
+
+The tile registers ``rst_in`` and ``stall_in`` once. It takes a beat when
+``in_valid`` is high and both registered copies are low, so a beat offered
+in the first cycle after ``rst_in`` falls is not taken, and the first beat
+after a reset is taken one cycle later. In each cycle that follows one with
+the registered reset high, both valids, ``out_prob_first``, ``out_prob_last``
+and ``out_stat_kind`` are 0. ``out_prob`` and ``out_stat`` have no reset. Out of reset, each output
+register loads only in a cycle in which it presents a word, or at the edge
+on which a stall starts, and holds in every other cycle, while stalled
+included.

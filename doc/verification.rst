@@ -1,12 +1,16 @@
 Palmas-SMX verification
 =======================
 
-We verify ``palmas_smx`` with one self-checking testbench,
-``tb/palmas_smx_tb.sv``, written from the interface note and the
-specification. It places the top once as ``dut``, drives the score stream,
-``prob_ready`` and the APB port, and judges everything that leaves the
-design at its pins. It reads no internal signal. The same bench also covers
-``smx_tile``, whose sixteen instances carry all the traffic.
+We verify ``palmas_smx`` and its tile ``smx_tile`` with two self-checking
+testbenches, both written from the interface note and the specification.
+``tb/palmas_smx_tb.sv`` places the top once as ``dut``, drives the score
+stream, ``prob_ready`` and the APB port, and judges everything that leaves
+the design at its pins. It also covers the sixteen tile instances where
+they stand, since they carry all the traffic. ``tests/tile_bench/smx_tile_tb.sv``
+places one tile as ``dut`` and drives it at its own pins, as a hardened
+partition is verified. Neither reads an internal signal. The top's bench is
+the design bench of the top's configurations, and the tile's bench that of
+the tile's configurations at both grades.
 
 Expected data
 -------------
@@ -327,6 +331,63 @@ while the streams are idle passes it. The east stage's FIFO level is such a
 register. Without its reset the stall is unknown, but every valid stays low,
 so no output shows it.
 
+The tile's testbench
+--------------------
+
+Each run of ``smx_tile_tb`` replays a pin sequence cycle by cycle: one line
+per run of cycles with equal inputs, in ``tests/cases/tile``. A line can
+also ask for random columns, flags, scores, SCALE and CAP in every cycle,
+which the generator allows only where the tile must ignore its inputs.
+``tests/tile_bench/make_vectors.py`` writes the sequences and the expected
+outputs of eight runs from the model (``tile_stream_any_cap``, which takes
+any CAP code as the tile does), and ``tests/tile_bench/make_workload.py``
+writes the ``workload`` run from a recording of tile 7's pins in the top's
+``workload`` run at each grade (``tools/tile_trace.sh``). Its expected
+outputs come from the model too, and the generator fails unless they equal
+what tile 7 gave in the top's run. The clock is split into whole
+picoseconds as in the top's bench, so the replay keeps the top's times and
+the tile's power rests on the same activity as inside the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``+test=``)
+     - Traffic
+   * - ``workload``
+     - what tile 7 receives in the top's ``workload`` run, from time 0
+   * - ``steady``
+     - carried sums with row sums below 1.0, overwritten maxima, repeated
+       columns, random inputs between beats
+   * - ``stalled``
+     - the same beats with idle cycles and stalls of 1 to 12 cycles
+   * - ``random``
+     - random blocks with masked column 0 and stalls of up to 40 cycles
+   * - ``stall_phases``
+     - a stall starting at every beat of back-to-back passes and at every
+       cycle of the drain and the sum words
+   * - ``special_values``
+     - the top's special-value and rounding passes for every tile's rows,
+       CAP of 64 and more, zero and subnormal CAP, infinite and NaN SCALE,
+       a pass with every column masked
+   * - ``config``
+     - SCALE and CAP changed after exactly ``CONFIG_DRAIN_CYCLES`` cycles
+       without a beat, stalls in the drain
+   * - ``sums``
+     - the top's directed sums, a 63-block pass, rising maxima, gaps
+   * - ``reset``
+     - 65 resets of 1 to 12 cycles in mid-traffic, with the next pass
+       offered from the last reset cycle on
+
+In every cycle after the reset has acted, the bench compares each valid
+probability beat and statistics word with the model, in order, and fails
+on a missing or extra word. It checks that both valids are low while the
+registered stall is high, that the valids, framing bits and kind are 0 in
+reset, that every output holds unless it presents a word or a stall starts
+(the tile ports in the interface note), and that no output is unknown once
+it has carried a word. The runs, times, mutant scores and coverage are in
+``runs/tile_bench.rst``. ``tests/tile_bench/run.sh`` checks both generators
+and runs the bench at both grades in the simulator.
+
 Not covered
 -----------
 
@@ -343,16 +404,18 @@ Not covered
 * An APB reset in the middle of an access phase, and a refusal that meets a
   W1C write of the same ERROR flag in one cycle, which the bench cannot
   line up from the pins.
-* Logic that no input at the pins reaches. The row sum is at least 1.0,
-  because the column at the running maximum gives ``p = 1.0``, and the
-  interpolated ``2^f`` of a rescale factor is at least 1.0, so the FP32
-  packing never sees a sum below 1.0 and the BF16 rounding of ``r`` always
-  finds its leading one at bit 13. Bit 2 of the rescale product changes the
-  rounded power at only eight rises, and the BF16 factor at none (the
-  analysis of the survivors in ``runs/tile_mutants.rst``, which predates
-  the release). In the release 1.0 run (commit ``0d08d06``) five of the
-  tile's 30 mutants sit in this logic and survive. The branches that no
-  input reaches are excluded from coverage in the sign-off configurations,
-  each with its reason.
+* Logic that no input at the top's pins reaches. The row sum is at least
+  1.0, because the column at the running maximum gives ``p = 1.0``, so the
+  top's bench never shows the FP32 packing a sum below 1.0. The tile's
+  bench does, with repeated columns and masked passes. The interpolated
+  ``2^f`` of a rescale factor lies in 1.0 to 2.0 for every rise, so the
+  BF16 rounding of ``r`` always finds its leading one at bit 13, and bit 2
+  of the rescale product changes the rounded power at only eight rises and
+  the BF16 factor at none. These three mutants survive the tile's bench
+  (``runs/tile_bench.rst``). The one branch that no input at the tile's
+  pins reaches is excluded from the tile's coverage with its reason, and
+  the top's configurations keep their own exclusions.
+* ``scan_out`` of the tile, and the stall in the ``workload`` replay, since
+  the top's ``workload`` run keeps ``prob_ready`` high.
 * LANES = 1. The case files are made for the package's LANES, which is 2,
   and must be made again for another count.
