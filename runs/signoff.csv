@@ -56,12 +56,7 @@ palmas_smx_leakage,setup_slack_ns,0.016267
 palmas_smx_leakage,synth_cells,15406
 palmas_smx_leakage,timed_endpoints,33768
 palmas_smx_leakage,wire_length_um,540597
-smx_tile,bench_busy_end_ns,2438.39
-smx_tile,bench_busy_start_ns,379.508
-smx_tile,bench_idle_end_ns,3651.45
-smx_tile,bench_idle_start_ns,2651.55
-smx_tile,bench_latency_cycles,23
-smx_tile,bench_scores_per_cycle,32
+smx_tile,bench_cycles,4025
 smx_tile,cell_area_um2,3692.4
 smx_tile,core_area_um2,5962.64
 smx_tile,die_area_um2,6153.46
@@ -74,12 +69,7 @@ smx_tile,setup_slack_ns,0.020612
 smx_tile,synth_cells,22601
 smx_tile,timed_endpoints,14408
 smx_tile,wire_length_um,108743
-smx_tile_1250,bench_busy_end_ns,2185.2
-smx_tile_1250,bench_busy_start_ns,373.2
-smx_tile_1250,bench_idle_end_ns,3264.8
-smx_tile_1250,bench_idle_start_ns,2384.8
-smx_tile_1250,bench_latency_cycles,23
-smx_tile_1250,bench_scores_per_cycle,32
+smx_tile_1250,bench_cycles,4089
 smx_tile_1250,cell_area_um2,3739.36
 smx_tile_1250,core_area_um2,5962.64
 smx_tile_1250,die_area_um2,6153.46
@@ -92,12 +82,7 @@ smx_tile_1250,setup_slack_ns,0.007453
 smx_tile_1250,synth_cells,24086
 smx_tile_1250,timed_endpoints,14408
 smx_tile_1250,wire_length_um,115743
-smx_tile_leakage,bench_busy_end_ns,2438.39
-smx_tile_leakage,bench_busy_start_ns,379.508
-smx_tile_leakage,bench_idle_end_ns,3651.45
-smx_tile_leakage,bench_idle_start_ns,2651.55
-smx_tile_leakage,bench_latency_cycles,23
-smx_tile_leakage,bench_scores_per_cycle,32
+smx_tile_leakage,bench_cycles,4025
 smx_tile_leakage,cell_area_um2,3692.4
 smx_tile_leakage,core_area_um2,5962.64
 smx_tile_leakage,die_area_um2,6153.46
