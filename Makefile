@@ -303,21 +303,25 @@ ci-faults: slice-report-tile-fault check-floorplan-tile-fault scan-shift-tile-fa
 # the ECO's configurations, the checks of our own on the swapped layouts,
 # and release 1.1's hand-off. Then the same for the 1250 grade (release
 # 1.2) in its own build folders (flow/grade_1250.mk). Every step runs, and the target fails at the
-# end if any of them failed. SIGNOFF_RECORD=--record writes the figures
-# into runs/signoff.csv. Release 1.0's configurations (signoff/smx_tile.toml,
-# signoff/palmas_smx.toml) run on the same build afterwards. The four
-# configurations are judged at the release bars (SIGNOFF_RELEASE=, to
-# leave them out).
+# end if any of them failed. The four configurations are judged at the
+# release bars, which compare every figure with runs/signoff.csv. With
+# SIGNOFF_RELEASE= they are judged without the bars, and SIGNOFF_RECORD=--record
+# then writes the figures into runs/signoff.csv. Release 1.0's
+# configurations (signoff/smx_tile.toml, signoff/palmas_smx.toml) run on the
+# same build afterwards.
 # The utilization targets are those of the start, so that check reads the
 # placed databases.
 SIGNOFF_RELEASE ?= --release
+# A release run compares its figures with runs/signoff.csv and refuses to
+# write them, so SIGNOFF_RECORD takes effect only with SIGNOFF_RELEASE=.
+SIGNOFF_RECORD_RUN = $(if $(SIGNOFF_RELEASE),,$(SIGNOFF_RECORD))
 OWN_ROUTED_CHECKS = flat-timing-ss flat-timing-ff power-ratio vt-share leakage-ratio
 SIGNOFF_STEPS = \
   "tile layout:$(MAKE) --no-print-directory finish-tile slice-report-tile slice-report-tile-routed tile-picture-final" \
   "top layout:$(MAKE) --no-print-directory equiv-top top-finish top-gds-dedupe-fault top-picture-final TILE_STAGE=6_final" \
   "leakage ECO:$(MAKE) --no-print-directory eco slice-report-tile-leakage release-lef netlist-digest-fault" \
-  "tile sign-off:signoff run signoff/smx_tile_leakage.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
-  "top sign-off:signoff run signoff/palmas_smx_leakage.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
+  "tile sign-off:signoff run signoff/smx_tile_leakage.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD_RUN)" \
+  "top sign-off:signoff run signoff/palmas_smx_leakage.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD_RUN)" \
   "scan shift:$(MAKE) --no-print-directory scan-shift-tile scan-shift-top SCAN_STAGE=6_final SCAN_VARIANT=leakage" \
   "reset simulation:$(MAKE) --no-print-directory reset-sim" \
   "own checks:$(MAKE) --no-print-directory $(OWN_ROUTED_CHECKS) OWN_STAGE=leakage" \
@@ -327,14 +331,15 @@ SIGNOFF_STEPS = \
   "hand-off fault:$(MAKE) --no-print-directory handoff-fault" \
   "1250 layout:$(MAKE) --no-print-directory grade-1250-top grade-1250-pictures" \
   "1250 leakage ECO:$(MAKE) --no-print-directory grade-1250-eco" \
-  "1250 tile sign-off:signoff run signoff/smx_tile_1250.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
-  "1250 top sign-off:signoff run signoff/palmas_smx_1250.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD)" \
+  "1250 tile sign-off:signoff run signoff/smx_tile_1250.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD_RUN)" \
+  "1250 top sign-off:signoff run signoff/palmas_smx_1250.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD_RUN)" \
   "1250 scan shift:$(MAKE) --no-print-directory grade-1250-scan" \
   "1250 reset simulation:$(MAKE) --no-print-directory grade-1250-reset" \
   "1250 own checks:$(MAKE) --no-print-directory grade-1250-own-checks" \
   "1250 hand-off:$(MAKE) --no-print-directory grade-1250-handoff"
 
 signoff:
+	@$(if $(and $(SIGNOFF_RELEASE),$(SIGNOFF_RECORD)),echo "make signoff: the release runs compare their figures with runs/signoff.csv; $(SIGNOFF_RECORD) is not passed";)
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $${step%%:*}"; sh -c "$${step#*:}" || failed="$$failed, $${step%%:*}"; \
 	done; \
