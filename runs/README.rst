@@ -401,11 +401,15 @@ it passed in 16 min 24 s (984 s), and at commit ``d16714c`` in 14 min 15 s
 grade's function checks and its tile through placement added, it passed at
 commit ``2903c00`` in 15 min 41 s (941 s), and at commit ``d7aefbe``, the
 release 1.2 commit, in 17 min 57 s (1,077 s) beside that release's full
-``make signoff``. The tile's mutant check is open there at
-25 of 30 (26 needed), as listed in ``signoff/pending``; the top's passes.
+``make signoff``. With the tile's own bench as the tile configurations'
+design bench it passed at commit ``6531064``, the release 1.3 commit, in
+16 min 10 s (970 s) beside that release's full ``make signoff``; the tile's
+mutant check, open at 25 of 30 with the top's bench, passes there with 27
+of 30.
 The full sign-off is recorded in `signoff`_, release 1.0 in
 `release_1_0`_, release 1.1 in `release_1_1`_, release 1.2 in
-`release_1_2`_, release 1.1's leakage ECO in
+`release_1_2`_, release 1.3 in `release_1_3 <release_1_3.rst>`_, the tile's
+own testbench in `tile_bench <tile_bench.rst>`_, release 1.1's leakage ECO in
 `leakage_recovery`_, the RTL freeze in `rtl_freeze <rtl_freeze.rst>`_, the checks
 of our own in `own_checks <own_checks.rst>`_, and the tile's mutant score
 in `tile_mutants <tile_mutants.rst>`_.

@@ -1,6 +1,18 @@
 Full sign-off at both levels
 ============================
 
+The latest full run is release 1.3's (``runs/release_1_3.rst``): ``make
+signoff SIGNOFF_RECORD=--record`` on a clean clone of commit ``6531064``
+beside the lock, 2 h 48 min (10,087 s) on 15 cores, every step passed. The
+sign-off command judged the four release configurations at the release
+bars and said SIGNOFF PASS on each: ``smx_tile_leakage`` 30 checks,
+``palmas_smx_leakage`` 32, ``smx_tile_1250`` 29, ``palmas_smx_1250`` 31.
+Layouts and figures are those of the release 1.2 run below; the tile's
+design bench is now its own (``runs/tile_bench.rst``).
+
+Release 1.2
+-----------
+
 ``make signoff SIGNOFF_RECORD=--record`` ran on a clean checkout of commit
 ``d7aefbe`` with an empty build folder and an empty home folder: release
 1.1's build and checks as below, the 1100 grade's netlist digests against

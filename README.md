@@ -19,41 +19,51 @@ its cells and buses, and the APB and scan wires coming down on M7 over tile
 4 from the north pins. Release 1.1 has the same cells in the same places
 and the same wires. The routed tile is drawn in the floorplan note.
 
-**Release 1.2 is commit `d7aefbe`.** It holds two speed grades of the same
-design: the 1100 grade, `clk` at 909 ps, which is release 1.1 as released,
-and the 1250 grade, `clk` at 800 ps for the chip's faster bin, a drop-in
-for release 1.1 with the same pins in the same places, die, tile outline,
-floorplan and port budgets in picoseconds. A clean `make signoff
-SIGNOFF_RECORD=--record` of that commit passed every step in 3 h 24 min
-([runs/release_1_2.rst](runs/release_1_2.rst)). What is signed off:
+**Release 1.3 is commit `6531064`.** It holds the two speed grades of
+release 1.2, built from the same RTL into the same netlists and layouts:
+the 1100 grade, `clk` at 909 ps, which is release 1.1 as released, and the
+1250 grade, `clk` at 800 ps, a drop-in for release 1.1 with the same pins
+in the same places. What is new is the tile's verification: `smx_tile`, a
+hardened partition, has its own self-checking testbench at its own pins,
+`tests/tile_bench/smx_tile_tb.sv`, which is the design bench of both tile
+configurations ([runs/tile_bench.rst](runs/tile_bench.rst)). A clean `make
+signoff SIGNOFF_RECORD=--record` of that commit, in which the sign-off
+command judged all four release configurations at the release bars, with
+the lock beside the checkout, passed every step in 2 h 48 min
+([runs/release_1_3.rst](runs/release_1_3.rst)). What is signed off:
 
-- **The 1250 grade is signed off at both levels.** The sign-off command
-  says **SIGNOFF PASS** on `signoff/smx_tile_1250.toml` (27 checks passed)
-  and on `signoff/palmas_smx_1250.toml` (29 checks passed) in that run.
-- **The 1100 grade is not signed off.** It says **SIGNOFF OPEN** on both of
-  release 1.1's configurations (`signoff/smx_tile_leakage.toml`, 27 passed;
-  `signoff/palmas_smx_leakage.toml`, 29 passed), as in release 1.1: the
-  tile's testbench catches 25 of 30 drawn mutants where 26 are needed, and
-  the top's levels item waits on the tile. The five survivors act only on
-  values that no input at the top's pins produces; four attempts to raise
-  the score are recorded in [runs/tile_mutants.rst](runs/tile_mutants.rst).
-  Both items stand in `signoff/pending`.
-- **Neither grade passes the release bars.** The 1250 tile's mutant check
-  passes with a testbench at the tile's own pins, 27 of 30
-  ([runs/tile_mutants_1250.rst](runs/tile_mutants_1250.rst)), but at a
-  release only the locked testbench counts, and it catches 25 of 30: `signoff
-  run signoff/smx_tile_1250.toml --release`, run on the release build after
-  `make signoff`, says SIGNOFF FAIL on that item alone, with the other 27
-  checks passed. The 1100 grade is open on the same score; the top's
-  release bars were not run.
+| Grade | Level | Configuration | Sign-off | Release bars |
+|---|---|---|---|---|
+| 1100 | tile | `signoff/smx_tile_leakage.toml` | **SIGNOFF PASS**, 30 checks | cleared (the same run) |
+| 1100 | top | `signoff/palmas_smx_leakage.toml` | **SIGNOFF PASS**, 32 checks | cleared (the same run) |
+| 1250 | tile | `signoff/smx_tile_1250.toml` | **SIGNOFF PASS**, 29 checks | cleared (the same run) |
+| 1250 | top | `signoff/palmas_smx_1250.toml` | **SIGNOFF PASS**, 31 checks | cleared (the same run) |
 
-Every other check of the sign-off command passes at both levels of both
-grades, DRC, LVS, IR drop, clocks, slack at every corner and mode, and the
-frozen layout among them, and so does every check of our own.
+- **Both grades are signed off at both levels and clear the release
+  bars.** The tile's bench catches 27 of 30 drawn mutants and 20 of 20 in
+  control logic at both grades (26 and 14 needed), where the top's bench
+  caught 25 of 30 at the tile, and reaches every line and branch with one
+  coverage exclusion left; every mutant that the top's bench caught at the
+  tile, the tile's bench catches too.
+- `signoff/pending` is gone: no item stands open.
+- The tile's power and leakage at TT are unchanged at both grades, since
+  the bench's `workload` run replays, cycle by cycle, what tile 7 receives
+  in the top's workload run.
+- Release 1.0's configurations, `signoff/smx_tile.toml` and
+  `signoff/palmas_smx.toml`, run by name on the same build after `make
+  signoff`, and say SIGNOFF PASS (28 and 30 checks) on a development
+  build of the same layouts with this release's configurations ([runs/release_1_3.rst](runs/release_1_3.rst)).
+
+Every check of the sign-off command passes at both levels of both grades,
+DRC, LVS, IR drop, clocks, slack at every corner and mode, the lock and
+the frozen layout among them, and so does every check of our own.
 
 ## The 1250 grade
 
-The grade is built from the same RTL with the define `SMX_GRADE_1250`, in
+Release 1.2 (commit `d7aefbe`) brought the grade and signed it off at both
+levels ([runs/release_1_2.rst](runs/release_1_2.rst)); at its release bars
+the tile then failed on the mutant score of the top's testbench alone,
+which release 1.3 answers with the tile's own bench. The grade is built from the same RTL with the define `SMX_GRADE_1250`, in
 its own build folders (`make grade-1250-top grade-1250-eco`,
 `flow/grade_1250.mk`), and `make signoff` builds it after release 1.1.
 Its routed top and tile, drawn in the release 1.2 run, are in the
@@ -101,12 +111,14 @@ integration as described in [doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-Measured by the release 1.2 run at commit `d7aefbe`
-([runs/release_1_2.rst](runs/release_1_2.rst), [runs/signoff.rst](runs/signoff.rst))
+Measured by the release 1.3 run at commit `6531064`
+([runs/release_1_3.rst](runs/release_1_3.rst), [runs/signoff.rst](runs/signoff.rst))
 unless the row's last column names another run of
-[runs/README.rst](runs/README.rst). In that run the 1100 grade gave
-release 1.1's figures, figure for figure (its sign-off figures in
-`runs/signoff.csv` came out unchanged). Release 1.0's figures are in
+[runs/README.rst](runs/README.rst). Its layouts and figures are release
+1.2's, figure for figure: the release runs compared every figure with
+`runs/signoff.csv` and passed, and every check of our own printed release
+1.2's figures. Rows that name release 1.2 give that run, whose figures the
+release 1.3 run repeated. Release 1.0's figures are in
 [runs/release_1_0.rst](runs/release_1_0.rst).
 
 | Target | Specification | 1100 grade (release 1.1) | 1250 grade | Run |
@@ -129,11 +141,11 @@ release 1.1's figures, figure for figure (its sign-off figures in
 | Static IR drop | <= 3% (2.5% top, 0.5% tile) | tile 0.21% over its M6 pins, top 2.35% fed at the bump sites | tile 0.27%, top 1.23% fed at the bump sites | release 1.2 (sign-off) |
 | Idle power over full load | <= 15% | block 4.42% (8.9 of 200.3 mW at TT), top's own cells 28.5% | block 5.37% (11.2 of 209.3 mW at TT), top's own cells 30.3% | release 1.2 (own checks) |
 | Clock gating | throughout | tiles and spine: 1,090 gates in the spine for 6,484 of its 6,620 flops | the same RTL gates | `spine_clock_gating` |
-| Mutants caught by the testbench | 26 of 30, and 14 of 20 in control logic | top: 29 of 30 and 18 of 20; tile: 25 of 30 and 19 of 20 (open) | tile 27 of 30 and 20 of 20 with the tile-pin testbench (25 of 30 by the locked one alone); top 29 of 30 and 18 of 20 | release 1.2 (sign-off), `tile_mutants_1250` |
-| Coverage, lines and branches | >= 90% | tile 100% and 100%, top 99.7% and 99.7% | tile 100% and 100%, top 99.7% and 99.7% | release 1.2 (sign-off) |
+| Mutants caught by the testbench | 26 of 30, and 14 of 20 in control logic | tile 27 of 30 and 20 of 20 with its own bench (release 1.2: 25 of 30 and 19 of 20 by the top's); top 29 of 30 and 18 of 20 | tile 27 of 30 and 20 of 20 with its own bench (release 1.2: 25 of 30 by the top's); top 29 of 30 and 18 of 20 | release 1.3 (sign-off at the release bars), `tile_bench` |
+| Coverage, lines and branches | >= 90% | tile 100% and 100% (405 and 224 points, one exclusion) with its own bench, top 99.7% and 99.7% | the same | release 1.3 (sign-off) |
 | Scan | every chain shifts | 33 chains of 1,847 to 1,848 flops at the top (185 on pclk), 2 of 1,646 in the tile | the same chains, on the recovered netlists | release 1.2 (own check) |
 | Drop-in for release 1.1 | the same ports, pins, pin order and outline | (release 1.1 itself; `rebuilt` LEF check passes) | `[frozen]` passes at both levels against release 1.1's routed DEF | release 1.2 (sign-off) |
-| Sign-off at both levels | SIGNOFF PASS | tile OPEN (mutants), top OPEN (levels, with the tile) | **SIGNOFF PASS** at the tile and the top; at the release bars the tile fails on mutants (25 of 30) | release 1.2; the tile's `--release` run after it |
+| Sign-off at both levels | SIGNOFF PASS | **SIGNOFF PASS** at the tile (30 checks) and the top (32), at the release bars | **SIGNOFF PASS** at the tile (29 checks) and the top (31), at the release bars | release 1.3 |
 
 ## Running it
 
@@ -150,9 +162,9 @@ placement with early sign-off at both levels, compares the 1100 grade's
 synthesized netlists with release 1.1's digests, runs the scan shift and
 four-state reset simulations, and runs the fault cases of the project's
 own checks. `.ci/run` builds in a new, empty folder and removes it at the
-end; on a clean clone of commit `d7aefbe` with an empty home folder it
-took 18 minutes (1,077 s), beside a full `make signoff` on the same
-machine.
+end; on a clean clone of commit `6531064` with an empty home folder it
+took 16 minutes (970 s), beside a full `make signoff` on the same
+machine. Its function checks run the tile's own bench at both grades.
 
     make signoff
 
@@ -182,7 +194,10 @@ sign-off command on `signoff/smx_tile_1250.toml` and then on
 tile's report, runs our own checks with their fault cases on the grade's
 layouts, and writes the grade's views into `build/handoff-1250` with a
 `MANIFEST.txt` that names the grade, the release and the commit. The
-whole run took 3 h 24 min on 15 cores ([runs/release_1_2.rst](runs/release_1_2.rst)).
+sign-off command judges all four configurations at the release bars
+(`SIGNOFF_RELEASE=` leaves the bars out, and only then does
+`SIGNOFF_RECORD=--record` write `runs/signoff.csv`). The whole run took
+2 h 48 min on 15 cores ([runs/release_1_3.rst](runs/release_1_3.rst)).
 
 The project needs the sign-off command `signoff` and the tools listed in
 [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts in
@@ -196,6 +211,6 @@ link to a folder on a cache disk.
 - [doc/word_lengths.rst](doc/word_lengths.rst): the word-length study.
 - [doc/floorplan.rst](doc/floorplan.rst): tile and top floorplans, budgets and power.
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan and what covers each.
-- [doc/verification.rst](doc/verification.rst): the testbench runs.
+- [doc/verification.rst](doc/verification.rst): the top's and the tile's testbenches.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
 - [runs/README.rst](runs/README.rst): the run table and records.
