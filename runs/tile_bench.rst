@@ -432,7 +432,7 @@ with mutant 1 turned to survived made it exit with 1. Its last lines::
      - caught (test=steady)
    * - 20
      - all
-     - ``g_lane[0].u_lane.u_block_store.s12_column[1] stuck at 0 in 'memwr_v2', in the logic of g_lane[0].u_lane.u_block_store.store_half0 (Yosys's $memwr_v2, pin ADDR, bit 1 of 4)``
+     - ``g_lane[0].u_lane.u_block_store.s12_column[1] stuck at 0 in 'memwr_v2'``
      - caught (test=stall_phases)
      - caught (test=ready_drop)
      - caught (test=workload)

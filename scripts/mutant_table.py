@@ -13,7 +13,7 @@ def load(path):
 
 def place(change):
     match = re.match(r"(rtl/[\w.]+:\d+)", change)
-    return match.group(1) if match else change.split(":")[0]
+    return match.group(1) if match else change.split(", in the logic of")[0]
 
 
 def verdict(row):
