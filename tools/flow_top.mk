@@ -41,11 +41,15 @@ $(TILE_VIEWS)/smx_tile.gds: $(TILE_GDS) $(TILE_VIEWS)/source.txt
 top-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/smx_tile_$(corner).lib)
 
 # SYNTHESIS
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_BUILD)/defines.txt $(TILE_VIEWS)/smx_tile_ss.lib $(TILE_VIEWS)/smx_tile.lef $(PROJECT_ROOT)/tools/synth_top.tcl
+# Synthesis reads the tile's views of TOP_SYNTH_TILE_VIEWS, by default those
+# that the layout uses. The low-power build synthesizes on the 1100 grade's
+# views of the routed tile, so that its netlist is release 1.1's.
+TOP_SYNTH_TILE_VIEWS ?= $(TILE_VIEWS)
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_BUILD)/defines.txt $(TOP_SYNTH_TILE_VIEWS)/smx_tile_ss.lib $(TOP_SYNTH_TILE_VIEWS)/smx_tile.lef $(PROJECT_ROOT)/tools/synth_top.tcl
 	rm -rf $(dir $@)stages $(dir $@)hints && mkdir -p $(dir $@)
 	cd $(PROJECT_ROOT) && $(SYNTH_EXE) $(PROJECT_ROOT)/tools/synth_top.tcl \
 	  threads $(THREADS) libs "$(TOP_LIBS_SS)" tech_lef $(TOP_TECH_LEF) cell_lefs "$(TOP_CELL_LEFS)" \
-	  tile_lib $(TILE_VIEWS)/smx_tile_ss.lib tile_lef $(TILE_VIEWS)/smx_tile.lef \
+	  tile_lib $(TOP_SYNTH_TILE_VIEWS)/smx_tile_ss.lib tile_lef $(TOP_SYNTH_TILE_VIEWS)/smx_tile.lef \
 	  rtl "$(TOP_RTL)" defines "$(SYNTH_DEFINES)" sdc $(TOP_SDC) netlist $@ \
 	  stages $(dir $@)stages hints $(dir $@)hints > $(dir $@)/synth.log 2>&1
 	grep -E "FLOW-040|^cells" $(dir $@)/synth.log
@@ -74,7 +78,8 @@ top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
 # CONTENT STAMPS
 # A stage runs again when the content of its scripts or settings changes,
 # not their dates. A change to the floorplan or placement scripts, or to the
-# settings, runs the layout again from the floorplan.
+# settings, runs the layout again from the floorplan. A build's own hooks
+# count through TOP_EXTRA_INPUTS.
 TOP_STAMPS := $(TOP_BUILD)/stamps
 
 define top_stamp
@@ -85,7 +90,7 @@ define top_stamp
 endef
 
 TOP_PLACE_SCRIPTS = $(addprefix $(TOP_FLOW_DIR)/,spine.tcl floorplan.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl pdn_edges.tcl \
-  scan_stitch.tcl config.mk) $(filter-out $(TOP_FLOW_DIR)/config.mk,$(TOP_CONFIG)) $(TOP_PIN_INPUTS)
+  scan_stitch.tcl config.mk) $(filter-out $(TOP_FLOW_DIR)/config.mk,$(TOP_CONFIG)) $(TOP_PIN_INPUTS) $(TOP_EXTRA_INPUTS)
 
 $(TOP_STAMPS)/place.sum: FORCE
 	$(call top_stamp,place,$(TOP_PLACE_SCRIPTS))
@@ -98,9 +103,13 @@ $(TOP_STAMPS)/route.sum: FORCE
 $(TOP_STAMPS)/finish.sum: FORCE
 	$(call top_stamp,finish,$(addprefix $(TOP_FLOW_DIR)/,final_rc.tcl final_timing.tcl))
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)/place.sum
+# A build that keeps another build's placement and clock tree names that
+# build's results as TOP_LAYOUT_FROM: its placed and clocked databases are
+# copied, and the stages from the global route on run here.
+TOP_LAYOUT_FROM ?=
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)/place.sum $(if $(TOP_LAYOUT_FROM),$(TOP_LAYOUT_FROM)/4_cts.odb)
 	rm -f $(TOP_RESULTS)/[2-6]_*
-	$(TOP_ORFS) place
+	$(if $(TOP_LAYOUT_FROM),cp $(addprefix $(TOP_LAYOUT_FROM)/,3_place.odb 3_place.sdc) $(TOP_RESULTS)/,$(TOP_ORFS) place)
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
@@ -116,8 +125,8 @@ TOP_BACKEND_ORFS = $(TOP_ORFS) TOP_BACKEND=1 NUM_CORES=$(BACKEND_THREADS) REPAIR
 TOP_REPORTS := $(TOP_BUILD)/orfs/reports/asap7/palmas_smx/base
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/smx_tile_$(corner).lib) $(TOP_STAMPS)/cts.sum
-	$(TOP_BACKEND_ORFS) do-cts
-	grep -E '^(slow|fast) ' $(TOP_REPORTS)/4_cts_timing.rpt
+	$(if $(TOP_LAYOUT_FROM),cp $(addprefix $(TOP_LAYOUT_FROM)/,4_cts.odb 4_cts.sdc) $(TOP_RESULTS)/,\
+	  $(TOP_BACKEND_ORFS) do-cts && grep -E '^(slow|fast) ' $(TOP_REPORTS)/4_cts_timing.rpt)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sum
 	$(TOP_BACKEND_ORFS) do-5_1_grt

@@ -11,6 +11,7 @@ HANDOFF_DIR ?= $(CURDIR)/build/handoff
 # RELEASE_1_0_HANDOFF (flow/eco/eco.mk).
 HANDOFF_RELEASE ?= 1.1
 HANDOFF_GRADE ?= 1100
+HANDOFF_BUILD ?= release
 HANDOFF_VARIANT ?= $(ECO_VARIANT)
 HANDOFF_TILE_RESULTS ?= $(TILE_ECO_RESULTS)
 HANDOFF_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
@@ -58,7 +59,7 @@ handoff:
 	  --built handoff-reports $(HANDOFF_REPORTS) --rc-rules $(HANDOFF_RC_RULES) \
 	  --input 'routed tile=$(HANDOFF_TILE_RESULTS)' --input 'routed top=$(HANDOFF_TOP_RESULTS)' \
 	  --input "top's tile views=$(HANDOFF_TILE_VIEWS)" --release $(HANDOFF_RELEASE) --variant $(HANDOFF_VARIANT) \
-	  --grade $(HANDOFF_GRADE) \
+	  --grade $(HANDOFF_GRADE) --build $(HANDOFF_BUILD) \
 	  --input 'placed slice report=$(HANDOFF_SLICE_PLACED_LOG)' \
 	  --input 'routed slice report=$(HANDOFF_SLICE_ROUTED_LOG)' --input 'idle power=$(HANDOFF_POWER_LOG)' \
 	  $$(for level in smx_tile palmas_smx; do \
