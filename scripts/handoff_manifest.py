@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--release", required=True, help="the release whose views these are")
     parser.add_argument("--variant", default="base", help="the flow variant that the views were written from")
     parser.add_argument("--grade", default="1100", choices=("1100", "1250"), help="the speed grade of the views")
+    parser.add_argument("--build", default="release", choices=("release", "power"),
+                        help="the build of the grade: its release build, or the 1100 grade's low-power build")
     parser.add_argument("--exceptions-left-out", action="append", default=[], metavar="LEVEL",
                         help="a level whose timing models were written without some of its SDC's exceptions")
     args = parser.parse_args()
@@ -92,7 +94,7 @@ def main():
     lines = [
         f"Palmas-SMX hand-off, release {args.release}",
         "",
-        f"Grade: {args.grade} (core clock at {period})",
+        f"Grade: {args.grade} (core clock at {period})" + (", low-power build" if args.build == "power" else ""),
         f"Commit: {commit}",
     ]
     if changed:
@@ -102,7 +104,18 @@ def main():
     lines += [
         "Every file was written afresh by make handoff in one run, by the target named with it.",
     ]
-    if args.grade == "1250":
+    if args.build == "power":
+        lines += [
+            f"Build: the low-power build of the 1100 grade, released as {args.release}, a drop-in for",
+            "release 1.1 with the same pins, outline, floorplan, constraints and function. The tile was",
+            "laid out again (no buffer behind its clock gates but where their edge needed one, placement",
+            "and repair priced by the workload's power); the top keeps release 1.1's placement and clock",
+            "tree, with the buffers behind the spine's clock gates taken out, one buffer at the clock port",
+            "that keeps the registers' arrival, and no buffers against noise on the nets into the tiles.",
+            "Both went through release 1.1's leakage recovery (flow/eco/vt_swap.tcl); the views are",
+            "written from the swapped databases.",
+        ]
+    elif args.grade == "1250":
         lines += [
             "Release 1.2 is the 1250 grade, a drop-in for release 1.1 with the same pins, outline",
             "and floorplan, built from the RTL with the define SMX_GRADE_1250. Its routed layout",
