@@ -14,8 +14,10 @@ FUNC_SDC ?= constraints/smx_tile_func.sdc
 TILE_BASE_CONFIG = flow/smx_tile/config.mk
 TILE_CONFIG ?= $(TILE_BASE_CONFIG)
 # A grade that takes its pins from a released abstract (PIN_LEF in its
-# config) names the abstract and the script here, so that they count.
+# config) names the abstract and the script here, so that they count; a
+# build's own hooks count through TILE_EXTRA_INPUTS (from the floorplan on).
 TILE_PIN_INPUTS ?=
+TILE_EXTRA_INPUTS ?=
 
 .PHONY: netlist-digest-fault
 .PHONY: all tile synth-tile synth-tile-lanes1 floorplan-tile place-tile check-floorplan-tile-fault \
@@ -86,7 +88,7 @@ synth-tile-lanes1:
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sum $(FUNC_SDC) flow/scripts/floorplan.tcl \
-  flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl tools/flow.mk $(TILE_PIN_INPUTS)
+  flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl tools/flow.mk $(TILE_PIN_INPUTS) $(TILE_EXTRA_INPUTS)
 
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done FORCE
 	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(call config_part,CORNERS))
@@ -354,3 +356,4 @@ FORCE:
 -include tools/own_checks.mk
 -include tools/handoff.mk
 -include flow/grade_1250.mk
+-include flow/grade_power.mk

@@ -1,0 +1,213 @@
+# THE LOW-POWER BUILD OF THE 1100 GRADE (release 1.4)
+# The same make targets as the 1100 grade, in build folders of the build's
+# own: the 1100 grade's RTL (no define, so synthesis must give release
+# 1.1's netlists, which the digests check), SDCs and threshold voltages,
+# with the flow configs of flow/smx_tile_power and flow/palmas_smx_power.
+# The top is synthesized on the 1100 grade's views of its routed tile, and
+# keeps that grade's placement and clock tree (make signoff lays the 1100
+# grade out first), so that its netlist too is release 1.1's and its
+# registers keep release 1.1's clock arrival; from the global route on it
+# is laid out on the build's own tile views.
+# Include after the other make files.
+POWER_BUILD_DIR ?= $(CURDIR)/build/power
+
+# power_settings(build folder)
+power_settings = TILE_BUILD=$(1)/tile TOP_BUILD=$(1)/top-flow \
+  TILE_CONFIG=flow/smx_tile_power/config.mk TOP_CONFIG=$(CURDIR)/flow/palmas_smx_power/config.mk \
+  TILE_RESULTS=$(1)/tile/flow/results/asap7/smx_tile/base \
+  TILE_PIN_INPUTS="$(CURDIR)/release/1.1/smx_tile.lef $(CURDIR)/flow/scripts/pins_from_lef.tcl" \
+  TOP_PIN_INPUTS="$(CURDIR)/release/1.1/palmas_smx.lef $(CURDIR)/flow/scripts/pins_from_lef.tcl" \
+  SIGNOFF_TILE=signoff/smx_tile_power.toml SIGNOFF_EARLY_TILE=build/signoff-early-tile-power \
+  SIGNOFF_TOP=signoff/palmas_smx_power.toml TOP_EARLY=$(CURDIR)/build/signoff-early-top-power \
+  CHECKS_BUILD=$(1)/checks OWN_BUILD='$(1)/own-checks-$$(OWN_STAGE)' \
+  TOP_SYNTH_TILE_VIEWS=$(CURDIR)/build/top-flow/tile-views \
+  TILE_EXTRA_INPUTS="$(POWER_TILE_HOOKS)" TOP_EXTRA_INPUTS="$(POWER_TOP_HOOKS)" \
+  TOP_LAYOUT_FROM=$(CURDIR)/build/top-flow/orfs/results/asap7/palmas_smx/base
+POWER_TILE_HOOKS = $(addprefix $(CURDIR)/flow/,scripts/gate_buffers.tcl scripts/power_floorplan.tcl \
+  scripts/power_repair_args.tcl $(addprefix smx_tile_power/,post_cts.tcl pre_grt.tcl pre_gpl.tcl \
+  pre_resize.tcl pre_cts.tcl)) $(addprefix $(CURDIR)/tools/,power_parts.tcl power_pricing.tcl) \
+  $(POWER_BUILD_DIR)/tile/tile_ports.vcd
+POWER_TOP_HOOKS = $(CURDIR)/flow/scripts/gate_buffers.tcl $(CURDIR)/flow/palmas_smx_power/pre_grt.tcl \
+  $(CURDIR)/flow/palmas_smx_power/post_drt.tcl $(addprefix $(CURDIR)/tools/,power_parts.tcl routed_hold.tcl)
+
+POWER_GRADE = $(call power_settings,$(POWER_BUILD_DIR))
+
+# THE TILE'S PORTS UNDER THE WORKLOAD
+# The layout prices the power of the tile bench's workload run at the
+# tile's ports (flow/smx_tile_power/config.mk); the dump comes from the RTL.
+POWER_TILE_PORTS_VCD = $(POWER_BUILD_DIR)/tile/tile_ports.vcd
+$(POWER_TILE_PORTS_VCD): $(foreach file,$(shell python3 -c "import json; print(' '.join(json.load(open('designs/smx_tile.json'))['files']))"),$(file)) \
+  tests/tile_bench/smx_tile_tb.sv $(wildcard tests/cases/tile/*) tools/port_vcd.sh
+	tools/port_vcd.sh tile $@
+
+# THE BUILD THROUGH PLACEMENT AND TO GDS
+.PHONY: power-place-tile power-place power-tile power-top
+
+power-place-tile: $(POWER_TILE_PORTS_VCD)
+	$(MAKE) --no-print-directory place-tile $(POWER_GRADE)
+
+power-place: power-place-tile
+	$(MAKE) --no-print-directory top-views top-synth top-place $(POWER_GRADE)
+
+power-tile: $(POWER_TILE_PORTS_VCD)
+	$(MAKE) --no-print-directory finish-tile slice-report-tile slice-report-tile-routed $(POWER_GRADE)
+
+power-top: power-tile
+	$(MAKE) --no-print-directory equiv-top top-finish TILE_STAGE=6_final $(POWER_GRADE)
+
+# JUDGING A STAGE
+# The tile's power under its bench's workload run, on the netlist of a
+# stage's database with parasitics estimated from its placement (clock
+# wires on M5, as the flow prices them), or on the routed result's own
+# files (POWER_JUDGE_STAGE=6_final). POWER_JUDGE_TILE_RESULTS may name
+# another build's results, such as release 1.1's, for the same judgement.
+POWER_JUDGE_STAGE ?= 5_1_grt
+POWER_JUDGE_TILE_RESULTS ?= $(POWER_BUILD_DIR)/tile/flow/results/asap7/smx_tile/base
+POWER_JUDGE_OUT ?= $(POWER_BUILD_DIR)/judge/tile-$(POWER_JUDGE_STAGE)
+.PHONY: power-judge-tile
+
+power-judge-tile:
+	mkdir -p $(POWER_JUDGE_OUT)
+	$(if $(filter 6_final,$(POWER_JUDGE_STAGE)),\
+	  cp $(POWER_JUDGE_TILE_RESULTS)/6_final.v $(POWER_JUDGE_OUT)/smx_tile.v && \
+	  cp $(POWER_JUDGE_TILE_RESULTS)/6_final.spef $(POWER_JUDGE_OUT)/smx_tile.spef,\
+	  $(call pnr_script,scripts/export_placed.tcl,$(POWER_JUDGE_OUT)/export.log,\
+	    DATABASE=$(POWER_JUDGE_TILE_RESULTS)/$(POWER_JUDGE_STAGE).odb LIBERTY="$(call top_corner_libs,SS,LVT RVT SLVT)" \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_WIRE_LAYER=M5 \
+	    NETLIST=$(POWER_JUDGE_OUT)/smx_tile.v SPEF=$(POWER_JUDGE_OUT)/smx_tile.spef) \
+	  || { tail -5 $(POWER_JUDGE_OUT)/export.log; exit 1; })
+	tools/power_judge.sh tile $(POWER_JUDGE_OUT)/smx_tile.v $(POWER_JUDGE_OUT)/smx_tile.spef $(POWER_JUDGE_OUT)
+
+# Any target in the build's settings: make power-run POWER_TARGETS='...'
+.PHONY: power-run
+power-run:
+	$(MAKE) --no-print-directory $(POWER_TARGETS) $(POWER_GRADE)
+
+# The block's power under the top bench's workload run, over the whole run
+# and the busy window: the top's netlist of a stage's database with
+# parasitics estimated from its placement, and the routed tile's own files.
+POWER_JUDGE_TOP_STAGE ?= 5_1_grt
+POWER_JUDGE_TOP_RESULTS ?= $(POWER_BUILD_DIR)/top-flow/orfs/results/asap7/palmas_smx/base
+POWER_JUDGE_TILE_VIEWS ?= $(POWER_BUILD_DIR)/top-flow/tile-views
+POWER_JUDGE_BLOCK_OUT ?= $(POWER_BUILD_DIR)/judge/block-$(POWER_JUDGE_TOP_STAGE)
+.PHONY: power-judge-block
+
+power-judge-block:
+	mkdir -p $(POWER_JUDGE_BLOCK_OUT)
+	$(if $(filter 6_final,$(POWER_JUDGE_TOP_STAGE)),\
+	  cp $(POWER_JUDGE_TOP_RESULTS)/6_final.v $(POWER_JUDGE_BLOCK_OUT)/palmas_smx.v && \
+	  cp $(POWER_JUDGE_TOP_RESULTS)/6_final.spef $(POWER_JUDGE_BLOCK_OUT)/palmas_smx.spef,\
+	  $(call pnr_script,scripts/export_placed.tcl,$(POWER_JUDGE_BLOCK_OUT)/export.log,\
+	    DATABASE=$(POWER_JUDGE_TOP_RESULTS)/$(POWER_JUDGE_TOP_STAGE).odb \
+	    LIBERTY="$(call top_corner_libs,SS,LVT RVT SLVT) $(POWER_JUDGE_TILE_VIEWS)/smx_tile_ss.lib" \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_WIRE_LAYER=M5 \
+	    NETLIST=$(POWER_JUDGE_BLOCK_OUT)/palmas_smx.v SPEF=$(POWER_JUDGE_BLOCK_OUT)/palmas_smx.spef) \
+	  || { tail -5 $(POWER_JUDGE_BLOCK_OUT)/export.log; exit 1; })
+	cp $(POWER_JUDGE_TILE_RESULTS)/6_final.v $(POWER_JUDGE_BLOCK_OUT)/smx_tile.v
+	cp $(POWER_JUDGE_TILE_RESULTS)/6_final.spef $(POWER_JUDGE_BLOCK_OUT)/smx_tile.spef
+	tools/power_judge.sh block $(POWER_JUDGE_BLOCK_OUT)/smx_tile.v $(POWER_JUDGE_BLOCK_OUT)/smx_tile.spef \
+	  $(POWER_JUDGE_BLOCK_OUT)/palmas_smx.v $(POWER_JUDGE_BLOCK_OUT)/palmas_smx.spef $(POWER_JUDGE_BLOCK_OUT)
+
+# THE BUILD'S LEAKAGE RECOVERY
+# Release 1.1's threshold-voltage swap (flow/eco/vt_swap.tcl, the 1100
+# grade's guard bands) on the build's routed layouts: the tile first, its
+# views from the result, then the top on them.
+.PHONY: power-eco
+power-eco: $(POWER_TILE_PORTS_VCD)
+	$(MAKE) --no-print-directory eco slice-report-tile-leakage TILE_STAGE=6_final $(POWER_GRADE)
+
+# THE BUILD'S PICTURES, SCAN, RESET AND OWN CHECKS
+# The layouts' pictures, the scan shift and reset simulations, our own
+# checks on the recovered layouts with their fault runs.
+POWER_OWN_CHECKS = flat-timing-ss flat-timing-ff power-ratio vt-share
+.PHONY: power-pictures power-scan power-reset power-own-checks
+
+power-pictures:
+	$(MAKE) --no-print-directory tile-picture-final $(POWER_GRADE) \
+	  TILE_PICTURE_FILE=$(CURDIR)/doc/images/smx_tile_power_routed.png
+	$(MAKE) --no-print-directory top-picture-final TILE_STAGE=6_final $(POWER_GRADE) \
+	  TOP_PICTURE_FILE=$(CURDIR)/doc/images/palmas_smx_power_routed.png
+
+power-scan:
+	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top SCAN_STAGE=6_final SCAN_VARIANT=leakage $(POWER_GRADE)
+
+power-reset:
+	$(MAKE) --no-print-directory reset-sim reset-sim-fault $(POWER_GRADE)
+
+power-own-checks:
+	$(MAKE) --no-print-directory $(POWER_OWN_CHECKS) utilization OWN_STAGE=leakage $(POWER_GRADE)
+	$(MAKE) --no-print-directory $(addsuffix -fault,$(POWER_OWN_CHECKS)) utilization-fault OWN_STAGE=leakage $(POWER_GRADE)
+
+# CLOCK ARRIVAL (R15 of the design review)
+# The mean clock arrival at the top's port registers and at the reference
+# pin, on release 1.1's routed top and on the build's, each with the tile
+# views that it was recovered on, at SS and FF (scripts/clock_arrival.tcl,
+# one corner a session); the build's must lie within 10 ps of release
+# 1.1's (scripts/clock_arrival_compare.py). The fault run delays the
+# build's clock at its port by 30 ps in memory and must fail.
+POWER_ARRIVAL = $(POWER_BUILD_DIR)/clock-arrival
+power_arrival_run = mkdir -p $(POWER_ARRIVAL)/$(1) && env CORNER=$(2) \
+  LIBERTY="$(call top_corner_libs,$(2),LVT RVT) $(3)/smx_tile_$(shell echo $(2) | tr A-Z a-z).lib" \
+  TOP_NETLIST=$(4)/6_final.v TOP_SPEF=$(4)/6_final.spef SDC=$(CURDIR)/constraints/palmas_smx_func.sdc \
+  FIGURES=$(POWER_ARRIVAL)/$(1)/$(2).txt $(5) \
+  $(PNR_EXE) -exit -no_init -threads $(THREADS) scripts/clock_arrival.tcl > $(POWER_ARRIVAL)/$(1)/$(2).log 2>&1 \
+  || { grep -E '^(FAIL|Clock arrival)' $(POWER_ARRIVAL)/$(1)/$(2).log; exit 1; }
+POWER_RELEASE_TOP = $(CURDIR)/build/top-flow/orfs/results/asap7/palmas_smx/leakage
+POWER_RELEASE_VIEWS = $(CURDIR)/build/top-flow/tile-views-leakage
+POWER_BUILD_TOP = $(POWER_BUILD_DIR)/top-flow/orfs/results/asap7/palmas_smx/leakage
+POWER_BUILD_VIEWS = $(POWER_BUILD_DIR)/top-flow/tile-views-leakage
+.PHONY: power-clock-arrival power-clock-arrival-fault
+
+power-clock-arrival:
+	$(foreach corner,SS FF,$(call power_arrival_run,release-1.1,$(corner),$(POWER_RELEASE_VIEWS),$(POWER_RELEASE_TOP),);)
+	$(foreach corner,SS FF,$(call power_arrival_run,build,$(corner),$(POWER_BUILD_VIEWS),$(POWER_BUILD_TOP),);)
+	python3 scripts/clock_arrival_compare.py $(POWER_ARRIVAL)/release-1.1 $(POWER_ARRIVAL)/build > $(POWER_ARRIVAL)/compare.txt; \
+	  status=$$?; cat $(POWER_ARRIVAL)/compare.txt; exit $$status
+
+power-clock-arrival-fault: power-clock-arrival
+	$(foreach corner,SS FF,$(call power_arrival_run,fault,$(corner),$(POWER_BUILD_VIEWS),$(POWER_BUILD_TOP),FAULT=late_root);)
+	! python3 scripts/clock_arrival_compare.py $(POWER_ARRIVAL)/release-1.1 $(POWER_ARRIVAL)/fault > $(POWER_ARRIVAL)/fault.txt
+	grep -E 'FAIL' $(POWER_ARRIVAL)/fault.txt
+
+# WHERE THE POWER GOES
+# The breakdown of release 1.1's routed layouts and of the build's, each
+# under the top bench's workload run on its own netlists (the whole run and
+# the busy window) and under the tile bench's workload replay on the tile
+# (tools/power_judge.sh, scripts/power_instances.tcl,
+# scripts/power_breakdown.py). The fault run feeds the breakdown a table
+# with one row cut short and must fail.
+POWER_BREAKDOWN = $(POWER_BUILD_DIR)/breakdown
+POWER_RELEASE_TILE = $(CURDIR)/build/tile/flow/results/asap7/smx_tile/leakage
+POWER_BUILD_TILE = $(POWER_BUILD_DIR)/tile/flow/results/asap7/smx_tile/leakage
+.PHONY: power-breakdown power-breakdown-fault
+
+power-breakdown:
+	$(foreach build,release-1.1:$(POWER_RELEASE_TILE):$(POWER_RELEASE_TOP) build:$(POWER_BUILD_TILE):$(POWER_BUILD_TOP),\
+	  $(call power_breakdown_run,$(word 1,$(subst :, ,$(build))),$(word 2,$(subst :, ,$(build))),$(word 3,$(subst :, ,$(build))));)
+	python3 scripts/power_compare.py $(POWER_BREAKDOWN)/release-1.1 $(POWER_BREAKDOWN)/build > $(POWER_BREAKDOWN)/compare.rst; \
+	  status=$$?; cat $(POWER_BREAKDOWN)/compare.rst; exit $$status
+# power_breakdown_run(name, tile results, top results)
+power_breakdown_run = mkdir -p $(POWER_BREAKDOWN)/$(1)/block $(POWER_BREAKDOWN)/$(1)/tile && \
+  cp $(2)/6_final.v $(POWER_BREAKDOWN)/$(1)/smx_tile.v && cp $(2)/6_final.spef $(POWER_BREAKDOWN)/$(1)/smx_tile.spef && \
+  cp $(3)/6_final.v $(POWER_BREAKDOWN)/$(1)/palmas_smx.v && cp $(3)/6_final.spef $(POWER_BREAKDOWN)/$(1)/palmas_smx.spef && \
+  tools/power_judge.sh block $(addprefix $(POWER_BREAKDOWN)/$(1)/,smx_tile.v smx_tile.spef palmas_smx.v palmas_smx.spef block) \
+    > $(POWER_BREAKDOWN)/$(1)/block.log 2>&1 && \
+  tools/power_judge.sh tile $(addprefix $(POWER_BREAKDOWN)/$(1)/,smx_tile.v smx_tile.spef tile) > $(POWER_BREAKDOWN)/$(1)/tile.log 2>&1 \
+  || { tail -5 $(POWER_BREAKDOWN)/$(1)/block.log $(POWER_BREAKDOWN)/$(1)/tile.log; exit 1; }
+
+power-breakdown-fault: power-breakdown
+	rm -rf $(POWER_BREAKDOWN)/fault && mkdir -p $(POWER_BREAKDOWN)/fault
+	awk -F'\t' 'NR == 20 { NF = 5 } { print }' OFS='\t' $(POWER_BREAKDOWN)/build/tile/workload.tsv > $(POWER_BREAKDOWN)/fault/workload.tsv
+	! python3 scripts/power_breakdown.py --tables $(POWER_BREAKDOWN)/fault --tile-netlist $(POWER_BREAKDOWN)/build/smx_tile.v \
+	  --windows workload > $(POWER_BREAKDOWN)/fault/breakdown.txt
+	grep -E '^FAIL' $(POWER_BREAKDOWN)/fault/breakdown.txt
+
+# THE BUILD'S HAND-OFF (release 1.4)
+# The views of both levels from the recovered layouts, in build/handoff-power,
+# with a manifest that names the build and the release.
+POWER_HANDOFF = HANDOFF_RELEASE=1.4 HANDOFF_BUILD=power HANDOFF_DIR=$(CURDIR)/build/handoff-power \
+  HANDOFF_POWER_LOG=$(POWER_BUILD_DIR)/own-checks-leakage/power_ratio.log \
+  HANDOFF_NETLIST_SUMS=$(POWER_BUILD_DIR)/own-checks-leakage/netlists.sum
+.PHONY: power-handoff
+power-handoff:
+	$(MAKE) --no-print-directory handoff handoff-fault $(POWER_GRADE) $(POWER_HANDOFF)

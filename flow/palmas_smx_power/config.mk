@@ -1,0 +1,51 @@
+# The low-power build of the 1100 grade's top (release 1.4): the 1100
+# grade's settings and SDC, on release 1.1's placement and clock tree (the
+# Makefile's TOP_LAYOUT_FROM names the 1100 grade's results), with the
+# changes of the build from the global route on. Hooks and scripts are
+# shared with the 1100 grade where nothing is said.
+include $(dir $(lastword $(MAKEFILE_LIST)))../palmas_smx/config.mk
+
+# PINS
+# Every pin stands where release 1.1's abstract has it (the placement is
+# release 1.1's).
+export PIN_LEF = $(PROJECT_ROOT)/release/1.1/palmas_smx.lef
+
+# BEFORE THE GLOBAL ROUTE (flow/palmas_smx_power/pre_grt.tcl)
+# - The buffer that the tree builder put behind each of the spine's clock
+#   gates goes where it drives only that gate's registers, so that the gate
+#   drives its five or six registers itself (release 1.1 had a BUFx4 behind
+#   each of its 1,090 gates; runs/power_breakdown.rst).
+# - One buffer on the clock port's net, of ROOT_DELAY_CELLS, gives back the
+#   gate buffers' delay, so that the registers keep release 1.1's clock
+#   arrival (the chip's tree is balanced to it).
+# - The router's repair buffers nets into and over the tiles against noise
+#   from their neighbours, which no limit of the sign-off asks for: release
+#   1.1's top took 5,185 such buffers at its global route, one on nearly
+#   every net into a tile. The build goes without them (tools/power_parts.tcl).
+#   Slew and capacitance are repaired with 19% in hand, which covers the
+#   sign-off extractor's higher reading of the long bus nets (up to 19%,
+#   runs/grade_1250_correlation.rst).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/palmas_smx_power/pre_grt.tcl
+export BASE_PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
+export GATE_BUFFERS_TCL = $(PROJECT_ROOT)/flow/scripts/gate_buffers.tcl
+export POWER_PARTS_TCL = $(PROJECT_ROOT)/tools/power_parts.tcl
+export CLOCK_GATE_PATTERN = clockgate$$_*
+# Where a gate's edge at its registers would come slower than 80 ps at SS
+# (about 52 ps at TT, against the sign-off's 60 ps), it keeps a buffer.
+export GATE_SLEW_LIMIT = 80
+export GATE_REBUFFER_CELL = BUFx4_ASAP7_75t_R
+export ROOT_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export ROOT_DELAY_CORNER = slow
+export SLEW_MARGIN = 19
+export CAP_MARGIN = 19
+
+
+# AFTER DETAILED ROUTING (flow/palmas_smx_power/post_drt.tcl)
+# Hold is repaired on the extracted wires to 8 ps in hand, which covers the
+# sign-off's lower reading of the shortest input paths (3.5 ps on the
+# build's first routed top).
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/palmas_smx_power/post_drt.tcl
+export BASE_POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_eco.tcl
+export ROUTED_HOLD_TCL = $(PROJECT_ROOT)/tools/routed_hold.tcl
+export ROUTED_HOLD_MARGIN = 8

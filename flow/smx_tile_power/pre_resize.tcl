@@ -1,0 +1,2 @@
+# Power pricing for this stage (POWER_PRICING_TCL).
+source $::env(POWER_PRICING_TCL)
