@@ -211,3 +211,43 @@ POWER_HANDOFF = HANDOFF_RELEASE=1.4 HANDOFF_BUILD=power HANDOFF_DIR=$(CURDIR)/bu
 .PHONY: power-handoff
 power-handoff:
 	$(MAKE) --no-print-directory handoff handoff-fault $(POWER_GRADE) $(POWER_HANDOFF)
+
+# CONGESTION OF THE TOP (R18 of the design review)
+# The global route's overflow table of the build's top, and a map of the
+# routed top's track use by layer (scripts/congestion_map.py), which goes
+# into the record's folder of pictures. The fault run gives the map a DEF
+# without its wires and must fail.
+POWER_CONGESTION = $(POWER_BUILD_DIR)/congestion
+POWER_CONGESTION_MAP ?= $(CURDIR)/doc/images/palmas_smx_power_congestion.png
+.PHONY: power-congestion power-congestion-fault
+power-congestion:
+	mkdir -p $(POWER_CONGESTION)
+	$(call grt_overflow,$(POWER_BUILD_DIR)/top-flow/orfs/logs/asap7/palmas_smx/base/5_1_grt.log) | tee $(POWER_CONGESTION)/overflow.txt
+	python3 scripts/congestion_map.py $(POWER_BUILD_TOP)/6_final.def $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(POWER_CONGESTION_MAP) > $(POWER_CONGESTION)/map.log; status=$$?; cat $(POWER_CONGESTION)/map.log; exit $$status
+
+power-congestion-fault:
+	mkdir -p $(POWER_CONGESTION)
+	sed '/^NETS /,/^END NETS/{/ROUTED\|NEW/d}' $(POWER_BUILD_TOP)/6_final.def > $(POWER_CONGESTION)/no_wires.def
+	! python3 scripts/congestion_map.py $(POWER_CONGESTION)/no_wires.def $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(POWER_CONGESTION)/fault.png > $(POWER_CONGESTION)/fault.log
+	grep -E '^FAIL' $(POWER_CONGESTION)/fault.log
+
+# EXTRACTION CORRELATION (R16 of the design review)
+# The sign-off's extraction of the build's routed top (its run of
+# palmas_smx_power) against the flow's, net by net (scripts/spef_correlation.py).
+# The fault run reads a copy of the sign-off's file cut off in its middle
+# and must fail.
+POWER_CORRELATION = $(POWER_BUILD_DIR)/correlation
+POWER_SIGNOFF_SPEF ?= $(CURDIR)/build/signoff/palmas_smx_power/parasitics/SS.spef
+.PHONY: power-correlation power-correlation-fault
+power-correlation:
+	mkdir -p $(POWER_CORRELATION)
+	python3 scripts/spef_correlation.py $(POWER_BUILD_TOP)/6_final.spef $(POWER_SIGNOFF_SPEF) > $(POWER_CORRELATION)/top.txt; \
+	  status=$$?; cat $(POWER_CORRELATION)/top.txt; exit $$status
+
+power-correlation-fault:
+	mkdir -p $(POWER_CORRELATION)
+	head -c $$(( $$(stat -c %s $(POWER_SIGNOFF_SPEF)) / 2 )) $(POWER_SIGNOFF_SPEF) > $(POWER_CORRELATION)/cut.spef
+	! python3 scripts/spef_correlation.py $(POWER_BUILD_TOP)/6_final.spef $(POWER_CORRELATION)/cut.spef > $(POWER_CORRELATION)/fault.txt
+	grep -E '^FAIL' $(POWER_CORRELATION)/fault.txt
