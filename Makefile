@@ -254,11 +254,11 @@ CI_OUT = build/ci
 CI_JOBS ?= 4
 
 .PHONY: ci ci-model ci-lane ci-bench ci-function-tile ci-function-top ci-layout ci-faults signoff \
-  ci-function-tile-1250 ci-function-top-1250 ci-layout-1250
+  ci-function-tile-1250 ci-function-top-1250 ci-layout-1250 ci-function-tile-power ci-function-top-power
 
 ci: ci-model ci-lane ci-bench
-	$(MAKE) --no-print-directory -j 6 ci-function-tile ci-function-top ci-function-tile-1250 ci-function-top-1250 \
-	  ci-layout ci-layout-1250
+	$(MAKE) --no-print-directory -j 8 ci-function-tile ci-function-top ci-function-tile-1250 ci-function-top-1250 \
+	  ci-function-tile-power ci-function-top-power ci-layout ci-layout-1250
 	$(MAKE) --no-print-directory ci-faults
 
 ci-model:
@@ -286,6 +286,15 @@ ci-function-tile-1250:
 ci-function-top-1250:
 	signoff run signoff/palmas_smx_1250.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function-top-1250
 
+# The low-power build's function checks. Its RTL is the 1100 grade's with no
+# define, so synthesis gives release 1.1's netlists, which the digests check
+# wherever the build is synthesized (R19 of the design review).
+ci-function-tile-power:
+	signoff run signoff/smx_tile_power.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function-tile-power
+
+ci-function-top-power:
+	signoff run signoff/palmas_smx_power.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function-top-power
+
 # The 1250 grade's tile through placement, with its equivalence proofs and
 # early sign-off.
 ci-layout-1250:
@@ -310,7 +319,10 @@ ci-faults: slice-report-tile-fault check-floorplan-tile-fault scan-shift-tile-fa
 # SIGNOFF_RELEASE= they are judged without the bars, and SIGNOFF_RECORD=--record
 # then writes the figures into runs/signoff.csv. Release 1.0's
 # configurations (signoff/smx_tile.toml, signoff/palmas_smx.toml) run on the
-# same build afterwards.
+# same build afterwards. Then the 1100 grade's low-power build (release
+# 1.4, flow/grade_power.mk) in build/power: its layouts, their leakage
+# recovery, its two configurations at the release bars, its scan, reset and
+# own checks, the review rows R15, R16 and R18, and its hand-off.
 # The utilization targets are those of the start, so that check reads the
 # placed databases.
 SIGNOFF_RELEASE ?= --release
@@ -338,7 +350,17 @@ SIGNOFF_STEPS = \
   "1250 scan shift:$(MAKE) --no-print-directory grade-1250-scan" \
   "1250 reset simulation:$(MAKE) --no-print-directory grade-1250-reset" \
   "1250 own checks:$(MAKE) --no-print-directory grade-1250-own-checks" \
-  "1250 hand-off:$(MAKE) --no-print-directory grade-1250-handoff"
+  "1250 hand-off:$(MAKE) --no-print-directory grade-1250-handoff" \
+  "power layout:$(MAKE) --no-print-directory power-top power-pictures" \
+  "power leakage ECO:$(MAKE) --no-print-directory power-eco" \
+  "power tile sign-off:signoff run signoff/smx_tile_power.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD_RUN)" \
+  "power top sign-off:signoff run signoff/palmas_smx_power.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD_RUN)" \
+  "power scan shift:$(MAKE) --no-print-directory power-scan" \
+  "power reset simulation:$(MAKE) --no-print-directory power-reset" \
+  "power own checks:$(MAKE) --no-print-directory power-own-checks" \
+  "power review rows:$(MAKE) --no-print-directory -k power-clock-arrival-fault power-breakdown-fault power-congestion \
+    power-congestion-fault power-correlation power-correlation-fault" \
+  "power hand-off:$(MAKE) --no-print-directory power-handoff"
 
 signoff:
 	@$(if $(and $(SIGNOFF_RELEASE),$(SIGNOFF_RECORD)),echo "make signoff: the release runs compare their figures with runs/signoff.csv; $(SIGNOFF_RECORD) is not passed";)

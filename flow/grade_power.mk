@@ -134,9 +134,15 @@ power-scan:
 power-reset:
 	$(MAKE) --no-print-directory reset-sim reset-sim-fault $(POWER_GRADE)
 
+# Full load by the idle-power check at least 10% below release 1.1's 200.33 mW.
+POWER_FULL_LOAD_MW = 180.30
 power-own-checks:
-	$(MAKE) --no-print-directory $(POWER_OWN_CHECKS) utilization OWN_STAGE=leakage $(POWER_GRADE)
-	$(MAKE) --no-print-directory $(addsuffix -fault,$(POWER_OWN_CHECKS)) utilization-fault OWN_STAGE=leakage $(POWER_GRADE)
+	status=0; \
+	$(MAKE) --no-print-directory -k $(POWER_OWN_CHECKS) utilization OWN_STAGE=leakage OWN_FULL_LOAD_MW=$(POWER_FULL_LOAD_MW) \
+	  $(POWER_GRADE) || status=1; \
+	$(MAKE) --no-print-directory -k $(addsuffix -fault,$(POWER_OWN_CHECKS)) utilization-fault OWN_STAGE=leakage \
+	  $(POWER_GRADE) || status=1; \
+	exit $$status
 
 # CLOCK ARRIVAL (R15 of the design review)
 # The mean clock arrival at the top's port registers and at the reference

@@ -16,8 +16,8 @@
 #
 # Environment: CORNER (a name for the figures), LIBERTY (the corner's cell
 # libraries and the tile's view), TOP_NETLIST, TOP_SPEF, SDC, FIGURES, and
-# optionally CLOCK (default clk), FAULT=late_root (delays the clock port's
-# first cell by 30 ps in memory, so that a comparison must fail).
+# optionally CLOCK (default clk), FAULT=late_root (adds 30 ps of source
+# latency to the clock in memory, so that a comparison must fail).
 set clock_name [expr {[info exists ::env(CLOCK)] ? $::env(CLOCK) : "clk"}]
 set tile_cell smx_tile
 
@@ -77,16 +77,9 @@ if {[llength [get_clocks -quiet $clock_name]] == 0} {
 }
 
 if {[info exists ::env(FAULT)] && $::env(FAULT) eq "late_root"} {
-  set root [get_pins -of_objects [get_nets -of_objects [get_ports $clock_name]] -filter "direction == input"]
-  if {[llength $root] == 0} {
-    stop "no cell on the clock port"
-  }
-  foreach entry $root {
-    foreach output [get_pins -of_objects [get_cells -of_objects $entry] -filter "direction == output"] {
-      set_assigned_delay -cell -from $entry -to $output 30
-    }
-  }
-  puts "Delayed the clock by 30 ps at [llength $root] cells on the clock port in memory"
+  # A source latency comes on top of the tree's delay at every register.
+  set_clock_latency -source 30 [get_clocks $clock_name]
+  puts "Delayed the clock $clock_name by 30 ps at its source in memory"
 }
 
 # REFERENCE PIN

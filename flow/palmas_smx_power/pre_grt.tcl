@@ -79,5 +79,12 @@ if {$best ne ""} {
 # sign-off will.
 source $::env(TOP_SDC)
 
+# 6. The build's options for the global route's repair (POWER_REPAIR_ARGS),
+# added to those of the 1100 grade.
+if {[info exists ::env(POWER_REPAIR_ARGS)] && $::env(POWER_REPAIR_ARGS) ne ""} {
+  set ::env(REPAIR_TIMING_ARGS) [string trim "[expr {[info exists ::env(REPAIR_TIMING_ARGS)] ? $::env(REPAIR_TIMING_ARGS) : ""}] $::env(POWER_REPAIR_ARGS)"]
+  puts "Repair options: $::env(REPAIR_TIMING_ARGS)"
+}
+
 # The 1100 grade's steps before the global route.
 source $::env(BASE_PRE_GLOBAL_ROUTE_TCL)
