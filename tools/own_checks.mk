@@ -107,9 +107,11 @@ flat-timing-ss-fault flat-timing-ff-fault: flat-timing-%-fault: $(OWN_PREPARE)
 # gate open in the idle window.
 include $(dir $(lastword $(MAKEFILE_LIST)))power.mk
 
+# A build with a target on full-load power gives it as OWN_FULL_LOAD_MW.
+OWN_FULL_LOAD_MW ?=
 own_power_ratio = $(call own_run,scripts/power_ratio.tcl,$(OWN_BUILD)/power_ratio$(1).log,\
-  LIBERTY="$(call own_libs,TT)" $(OWN_DESIGN) VCD=$(POWER_VCD) BENCH_LOG=$(POWER_LOG) $(2))
-OWN_POWER_LINES = '^(busy|idle|tile|top|block|Opened|FAIL|Idle power)'
+  LIBERTY="$(call own_libs,TT)" $(OWN_DESIGN) VCD=$(POWER_VCD) BENCH_LOG=$(POWER_LOG) FULL_LOAD_MW=$(OWN_FULL_LOAD_MW) $(2))
+OWN_POWER_LINES = '^(busy|idle|tile|top|block|Opened|FAIL|Idle power|Full load)'
 
 power-ratio: $(POWER_VCD)
 	$(call own_power_ratio,,) || { grep -E $(OWN_POWER_LINES) $(OWN_BUILD)/power_ratio.log; exit 1; }
