@@ -24,7 +24,7 @@ power_settings = TILE_BUILD=$(1)/tile TOP_BUILD=$(1)/top-flow \
   TILE_EXTRA_INPUTS="$(POWER_TILE_HOOKS)" TOP_EXTRA_INPUTS="$(POWER_TOP_HOOKS)" \
   TOP_LAYOUT_FROM=$(CURDIR)/build/top-flow/orfs/results/asap7/palmas_smx/base
 POWER_TILE_HOOKS = $(addprefix $(CURDIR)/flow/,scripts/gate_buffers.tcl scripts/power_floorplan.tcl \
-  scripts/power_repair_args.tcl $(addprefix smx_tile_power/,post_cts.tcl pre_grt.tcl pre_gpl.tcl \
+  scripts/power_repair_args.tcl scripts/gate_merge.tcl $(addprefix smx_tile_power/,post_cts.tcl pre_grt.tcl pre_gpl.tcl \
   pre_resize.tcl pre_cts.tcl)) $(addprefix $(CURDIR)/tools/,power_parts.tcl power_pricing.tcl) \
   $(POWER_BUILD_DIR)/tile/tile_ports.vcd
 POWER_TOP_HOOKS = $(CURDIR)/flow/scripts/gate_buffers.tcl $(CURDIR)/flow/palmas_smx_power/pre_grt.tcl \

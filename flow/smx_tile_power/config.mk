@@ -61,3 +61,13 @@ export BASE_PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_place.tcl
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/smx_tile_power/pre_resize.tcl
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/smx_tile_power/pre_cts.tcl
 export BASE_PRE_CTS_TCL = $(TILE_HOOKS)/pre_cts.tcl
+
+# CLOCK GATES IN PAIRS
+# Before the tree, two gates of synthesis's on the same enable, scan enable
+# and clock net whose registers stand within 4 um of each other become one
+# gate of at most 12 registers (flow/scripts/gate_merge.tcl): each gate's
+# clock pin takes as much of the tree's load as four register clock pins.
+# Within 8 um the tile's insertion rose by 46 ps (runs/power_recovery.rst).
+export GATE_MERGE_TCL = $(FLOW_SCRIPTS)/gate_merge.tcl
+export GATE_MERGE_MOST = 12
+export GATE_MERGE_DISTANCE = 4
