@@ -173,20 +173,6 @@ if {$ratio > $ratio_limit} {
   puts [format "FAIL  block idle power is %.2f%% of full load, above %.0f%%" $ratio $ratio_limit]
   incr failures
 }
-# A build with a target on full load gives it as FULL_LOAD_MW.
-set full_load [expr {1e3 * [dict get $power busy block]}]
-if {[info exists ::env(FULL_LOAD_MW)] && $::env(FULL_LOAD_MW) ne ""} {
-  if {![string is double -strict $::env(FULL_LOAD_MW)]} {
-    stop "FULL_LOAD_MW is $::env(FULL_LOAD_MW), not a number"
-  }
-  if {$full_load > $::env(FULL_LOAD_MW)} {
-    puts [format "FAIL  block full-load power is %.3f mW, above %s mW" $full_load $::env(FULL_LOAD_MW)]
-    incr failures
-  } else {
-    puts [format "Full load: %.3f mW, at most %s mW" $full_load $::env(FULL_LOAD_MW)]
-  }
-}
-
 # SUMMARY
 set figures [format "block %.2f%% (%.3f of %.3f mW), tile %.2f%%, top %.2f%%, limit %.0f%%" $ratio \
   [expr {1e3 * [dict get $power idle block]}] [expr {1e3 * [dict get $power busy block]}] \
@@ -195,5 +181,23 @@ if {$failures == 0} {
   puts "Idle power ratio: PASS ($figures)"
 } else {
   puts "Idle power ratio: FAIL ($figures)"
+}
+
+# FULL LOAD
+# A build with a target on full load gives it as FULL_LOAD_MW; the target
+# is judged on its own line, beside the ratio.
+set full_load [expr {1e3 * [dict get $power busy block]}]
+if {[info exists ::env(FULL_LOAD_MW)] && $::env(FULL_LOAD_MW) ne ""} {
+  if {![string is double -strict $::env(FULL_LOAD_MW)]} {
+    stop "FULL_LOAD_MW is $::env(FULL_LOAD_MW), not a number"
+  }
+  if {$full_load > $::env(FULL_LOAD_MW)} {
+    puts [format "Full load: FAIL (block %.3f mW, at most %s mW)" $full_load $::env(FULL_LOAD_MW)]
+    incr failures
+  } else {
+    puts [format "Full load: PASS (block %.3f mW, at most %s mW)" $full_load $::env(FULL_LOAD_MW)]
+  }
+}
+if {$failures} {
   exit 1
 }

@@ -15,7 +15,7 @@ export PIN_LEF = $(PROJECT_ROOT)/release/1.1/palmas_smx.lef
 #   gates goes where it drives only that gate's registers, so that the gate
 #   drives its five or six registers itself (release 1.1 had a BUFx4 behind
 #   each of its 1,090 gates; runs/power_breakdown.rst).
-# - One buffer on the clock port's net, of ROOT_DELAY_CELLS, gives back the
+# - One buffer at the tree's root, of ROOT_DELAY_CELLS, gives back the
 #   gate buffers' delay, so that the registers keep release 1.1's clock
 #   arrival (the chip's tree is balanced to it).
 # - The router's repair buffers nets into and over the tiles against noise
@@ -30,9 +30,10 @@ export BASE_PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 export GATE_BUFFERS_TCL = $(PROJECT_ROOT)/flow/scripts/gate_buffers.tcl
 export POWER_PARTS_TCL = $(PROJECT_ROOT)/tools/power_parts.tcl
 export CLOCK_GATE_PATTERN = clockgate$$_*
-# Where a gate's edge at its registers would come slower than 80 ps at SS
-# (about 52 ps at TT, against the sign-off's 60 ps), it keeps a buffer.
-export GATE_SLEW_LIMIT = 80
+# Where a gate's edge at its registers would come slower than 70 ps at SS
+# (about 45 ps at TT, against the sign-off's 60 ps), it keeps a buffer: at
+# 80 ps one gate of the spine's routed top read 78.7 ps at TT.
+export GATE_SLEW_LIMIT = 70
 export GATE_REBUFFER_CELL = BUFx4_ASAP7_75t_R
 export ROOT_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R

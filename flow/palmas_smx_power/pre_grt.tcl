@@ -34,24 +34,47 @@ source $::env(GATE_BUFFERS_TCL)
 set after [power_mean_arrivals]
 puts "Clock arrival without the gate buffers: $after"
 
-# 4. The trunk above keeps the registers' arrival: one buffer on the clock
-# port's net, of the cell among ROOT_DELAY_CELLS that brings the mean at
+# 4. The trunk above keeps the registers' arrival: one buffer at the root of
+# the tree, of the cell among ROOT_DELAY_CELLS that brings the mean at
 # ROOT_DELAY_CORNER nearest to its value before step 3. (A buffer before the
 # gates on each net of the tree instead, which left the registers without a
 # gate where they were, cost 0.6 mW more in the tree; runs/power_recovery.rst.)
 set corner $::env(ROOT_DELAY_CORNER)
 set target [dict get $before $corner]
-set port [[ord::get_db_block] findBTerm $::env(CLOCK_PORT)]
-set port_net [$port getNet]
-# Each buffer stands at the clock pin, where the trial and the kept one
-# meet the same wires.
+# The buffer goes after the tree's first cell, which stands at the clock
+# pin on the die's edge, where the spine's supply drops the most: halfway
+# between that cell and the one it drives, where the trial and the kept
+# buffer meet the same wires.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set box [$port getBBox]
-set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+set port_net [[[ord::get_db_block] findBTerm $::env(CLOCK_PORT)] getNet]
+set roots [lmap iterm [$port_net getITerms] {$iterm getInst}]
+if {[llength $roots] != 1} {
+  error "pre_grt.tcl: the clock port drives [llength $roots] cells, not one"
+}
+set root [lindex $roots 0]
+# The net after the first cell is found again for each buffer, since taking
+# a buffer out keeps only one of its two nets.
+proc power_root_net {root} {
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  error "pre_grt.tcl: [$root getName] has no output net"
+}
+set root_net [[ord::get_db_block] findNet [power_root_net $root]]
+set next [lmap iterm [$root_net getITerms] {expr {[$iterm getInst] eq $root ? [continue] : [$iterm getInst]}}]
+if {[llength $next] != 1} {
+  error "pre_grt.tcl: the tree's first cell [$root getName] drives [llength $next] cells, not one"
+}
+lassign [$root getLocation] x0 y0
+lassign [[lindex $next 0] getLocation] x1 y1
+set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+puts "Root delay: after [$root getName], at $location um"
 set best ""
 set best_gap [expr {abs([dict get $after $corner] - $target)}]
 foreach cell $::env(ROOT_DELAY_CELLS) {
-  set buffer [insert_buffer -buffer_cell $cell -net [$port_net getName] -location $location \
+  set buffer [insert_buffer -buffer_cell $cell -net [power_root_net $root] -location $location \
     -buffer_name root_delay -net_name root_delay_net]
   set means [power_mean_arrivals]
   set gap [expr {abs([dict get $means $corner] - $target)}]
@@ -63,12 +86,12 @@ foreach cell $::env(ROOT_DELAY_CELLS) {
   }
 }
 if {$best ne ""} {
-  set buffer [insert_buffer -buffer_cell $best -net [$port_net getName] -location $location \
+  set buffer [insert_buffer -buffer_cell $best -net [power_root_net $root] -location $location \
     -buffer_name root_delay -net_name root_delay_net]
   set_dont_touch [get_cells [$buffer getName]]
   detailed_placement
   set final [power_mean_arrivals]
-  puts "Root delay: [$buffer getName] ($best) on the clock port; clock arrival now $final, before $before"
+  puts "Root delay: [$buffer getName] ($best) after [$root getName]; clock arrival now $final, before $before"
 } else {
   puts "Root delay: none brings the mean nearer; clock arrival now $after, before $before"
 }
