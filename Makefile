@@ -360,7 +360,7 @@ SIGNOFF_STEPS = \
   "power own checks:$(MAKE) --no-print-directory power-own-checks" \
   "power review rows:$(MAKE) --no-print-directory -k power-clock-arrival-fault power-breakdown-fault power-congestion \
     power-congestion-fault power-correlation power-correlation-fault" \
-  "power hand-off:$(MAKE) --no-print-directory power-handoff"
+  "power hand-off:$(MAKE) --no-print-directory power-handoff power-view-clock power-view-clock-fault"
 
 signoff:
 	@$(if $(and $(SIGNOFF_RELEASE),$(SIGNOFF_RECORD)),echo "make signoff: the release runs compare their figures with runs/signoff.csv; $(SIGNOFF_RECORD) is not passed";)

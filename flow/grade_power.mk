@@ -257,3 +257,20 @@ power-correlation-fault:
 	head -c $$(( $$(stat -c %s $(POWER_SIGNOFF_SPEF)) / 2 )) $(POWER_SIGNOFF_SPEF) > $(POWER_CORRELATION)/cut.spef
 	! python3 scripts/spef_correlation.py $(POWER_BUILD_TOP)/6_final.spef $(POWER_CORRELATION)/cut.spef > $(POWER_CORRELATION)/fault.txt
 	grep -E '^FAIL' $(POWER_CORRELATION)/fault.txt
+
+# The build's hand-off views of the top against release 1.1's at the clock
+# pins (R15): the clock-tree arcs at SS and FF (scripts/view_clock_compare.py).
+.PHONY: power-view-clock
+power-view-clock:
+	$(foreach corner,ss ff,python3 scripts/view_clock_compare.py $(CURDIR)/build/handoff/palmas_smx/palmas_smx_$(corner).lib \
+	  $(CURDIR)/build/handoff-power/palmas_smx/palmas_smx_$(corner).lib > $(POWER_ARRIVAL)/views_$(corner).txt \
+	  || { cat $(POWER_ARRIVAL)/views_$(corner).txt; exit 1; }; echo "$(corner):"; cat $(POWER_ARRIVAL)/views_$(corner).txt;)
+
+# The fault run reads a copy of the build's SS view without its clock-tree
+# arcs and must fail.
+.PHONY: power-view-clock-fault
+power-view-clock-fault:
+	sed '/clock_tree_path/d' $(CURDIR)/build/handoff-power/palmas_smx/palmas_smx_ss.lib > $(POWER_ARRIVAL)/views_fault.lib
+	! python3 scripts/view_clock_compare.py $(CURDIR)/build/handoff/palmas_smx/palmas_smx_ss.lib $(POWER_ARRIVAL)/views_fault.lib \
+	  > $(POWER_ARRIVAL)/views_fault.txt
+	grep -E '^FAIL' $(POWER_ARRIVAL)/views_fault.txt

@@ -355,6 +355,43 @@ foreach entry $keyed {
 }
 set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
 
+# LIMITS
+# Where the swaps broke a slew, capacitance or fanout limit that held
+# before, the swapped cells on the nets of the pins over their limits go
+# back to their first cell, up to three rounds. (Release 1.1's and 1.2's
+# swaps broke none, so this takes nothing back there.)
+set reverted 0
+for {set round 1} {$round <= 3 && [electrical] > $before_electrical} {incr round} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set suspects {}
+  foreach word [regexp -all -inline {\S+} $text] {
+    set pin [get_pins -quiet $word]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    lappend suspects [get_full_name [get_cells -of_objects $pin]]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      foreach other [get_pins -quiet -of_objects $net] {
+        lappend suspects [get_full_name [get_cells -of_objects $other]]
+      }
+    }
+  }
+  set kept {}
+  foreach swap $swaps {
+    lassign $swap name master twin
+    if {$name in $suspects} {
+      replace_cell [get_cells $name] $master
+      incr reverted
+    } else {
+      lappend kept $swap
+    }
+  }
+  set swaps $kept
+}
+
 # CHECKS AFTER THE SWAP
 # Every scene's worst slack must meet its guard band or be no worse than at
 # the start, and no slew, capacitance or fanout limit may be newly broken.
@@ -391,6 +428,7 @@ foreach channel [list stdout $report] {
   puts $channel "swap: [dict get $flavor_names $from_flavor] to [dict get $flavor_names $to_flavor], grade $grade"
   puts $channel "candidates: [llength $candidates] [dict get $flavor_names $from_flavor] logic cells; kept: $kept_sequential clock gates and latches, $kept_clock on clock nets, $kept_dont_touch dont_touch, $kept_named named"
   puts $channel [format "swapped: %d; refused for setup %d, for hold %d; %.1f s" [llength $swaps] $refused_setup $refused_hold $seconds]
+  puts $channel "taken back for limits: $reverted"
   puts $channel "cells before: $before_counts"
   puts $channel "cells after:  $after_counts"
   puts $channel "electrical violations: before $before_electrical, after $after_electrical"

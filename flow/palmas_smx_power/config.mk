@@ -45,8 +45,10 @@ export CAP_MARGIN = 19
 # AFTER DETAILED ROUTING (flow/palmas_smx_power/post_drt.tcl)
 # Hold is repaired on the extracted wires to 8 ps in hand, which covers the
 # sign-off's lower reading of the shortest input paths (3.5 ps on the
-# build's first routed top).
+# build's first routed top), and setup to 10 ps (score inputs read up to
+# 9 ps less there than in the flow).
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/palmas_smx_power/post_drt.tcl
 export BASE_POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_eco.tcl
 export ROUTED_HOLD_TCL = $(PROJECT_ROOT)/tools/routed_hold.tcl
 export ROUTED_HOLD_MARGIN = 8
+export ROUTED_SETUP_MARGIN = 10

@@ -4,10 +4,9 @@
 # spine's gates, the registers' arrivals spread further, and the shortest
 # input paths (score_data into the west stage) lost up to 20 ps of hold
 # between the global route and the extracted layout, where no repair had
-# run (runs/power_recovery.rst). The SDC is read again first, so that the
-# port budgets count from the reference register as the routed tree has it.
+# run (runs/power_recovery.rst). The SDC is read again on the extracted
+# wires, so that the port budgets count from the reference register as the
+# routed tree has it, and setup is kept in hand too.
 source $::env(BASE_POST_DETAIL_ROUTE_TCL)
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
 source $::env(ROUTED_HOLD_TCL)
 source $::env(BASE_POST_DETAIL_ROUTE_TCL)
