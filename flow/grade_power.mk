@@ -228,7 +228,8 @@ POWER_CONGESTION_MAP ?= $(CURDIR)/doc/images/palmas_smx_power_congestion.png
 .PHONY: power-congestion power-congestion-fault
 power-congestion:
 	mkdir -p $(POWER_CONGESTION)
-	$(call grt_overflow,$(POWER_BUILD_DIR)/top-flow/orfs/logs/asap7/palmas_smx/base/5_1_grt.log) | tee $(POWER_CONGESTION)/overflow.txt
+	{ $(call grt_overflow,$(POWER_BUILD_DIR)/top-flow/orfs/logs/asap7/palmas_smx/base/5_1_grt.log); } > $(POWER_CONGESTION)/overflow.txt
+	test -s $(POWER_CONGESTION)/overflow.txt && cat $(POWER_CONGESTION)/overflow.txt
 	python3 scripts/congestion_map.py $(POWER_BUILD_TOP)/6_final.def $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(POWER_CONGESTION_MAP) > $(POWER_CONGESTION)/map.log; status=$$?; cat $(POWER_CONGESTION)/map.log; exit $$status
 

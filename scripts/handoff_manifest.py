@@ -110,7 +110,7 @@ def main():
             "release 1.1 with the same pins, outline, floorplan, constraints and function. The tile was",
             "laid out again (no buffer behind its clock gates but where their edge needed one, placement",
             "and repair priced by the workload's power); the top keeps release 1.1's placement and clock",
-            "tree, with the buffers behind the spine's clock gates taken out, one buffer at the clock port",
+            "tree, with the buffers behind the spine's clock gates taken out, one buffer at the tree's root",
             "that keeps the registers' arrival, and no buffers against noise on the nets into the tiles.",
             "Both went through release 1.1's leakage recovery (flow/eco/vt_swap.tcl); the views are",
             "written from the swapped databases.",
