@@ -162,6 +162,74 @@ described in the verification note.
        (``make netlist-digest-fault``), and ``[frozen]`` in both grade
        configurations. All passed in the release 1.2 run, and the digest's
        fault run failed as it must.
+   * - R15
+     - A shallower tile or top tree moves the mean clock arrival at the
+       top's port registers. With the tile's tree 30 ps shorter the port
+       registers see the edge near 547 ps instead of 577 ps at SS while the
+       chip's tree is balanced to 577 ps, so the score inputs lose 30 ps of
+       setup in the chip and the east outputs 30 ps of hold at the PV
+       engine, and the block's own sign-off still passes because its
+       reference moves with the registers.
+     - high
+     - The low-power build keeps release 1.1's placement and tree at the
+       top; where it takes the buffers from behind the spine's clock
+       gates, one buffer at the clock port gives their delay back
+       (``flow/palmas_smx_power/pre_grt.tcl``). The mean arrival at the
+       port registers and at the reference pin stays within 10 ps of
+       release 1.1's at SS and FF.
+     - ``make power-clock-arrival`` (``scripts/clock_arrival.tcl`` at SS
+       and FF on both releases' routed tops, one corner a session, and
+       ``scripts/clock_arrival_compare.py``), with its fault run that adds
+       30 ps at the clock's source and fails; the build's hand-off Liberty
+       views against release 1.1's at the clock pin
+       (``runs/power_recovery.rst``).
+   * - R16
+     - Repairing long spine nets to the kit's slew and capacitance ranges
+       leaves nothing for the extraction gap: a score net repaired to 90%
+       of its limit reads up to 107% in the sign-off, whose extractor reads
+       long bus nets up to 19% higher.
+     - high
+     - The build's top repairs slew and capacitance with 19% in hand
+       (``SLEW_MARGIN`` and ``CAP_MARGIN``); the SDC's limits stay.
+     - The sign-off's ``electrical`` check of ``palmas_smx_power``, and
+       ``make power-correlation`` (``scripts/spef_correlation.py``), the
+       correlation record's long-net tail measured again on the build's
+       routed top, with its fault run on a cut file.
+   * - R17
+     - The spine's target "90% of its release 1.1 share" can be read as
+       power (12.10 mW) or as a share of the block (10.08%); a spine at
+       11.5 mW passes one reading and fails the other, and more saving in
+       the tiles can fail the share.
+     - medium
+     - The spine's own cells at most 12.10 mW, the block's figure less its
+       sixteen tiles' in the top's sign-off run.
+     - The goal ``spine_power_mw`` (``power_mw - macro_power_mw``) in
+       ``signoff/palmas_smx_power.toml``, and the table of both releases
+       in ``runs/power_recovery.rst``.
+   * - R18
+     - Moving long spine nets to upper layers has nowhere to go: the
+       spine's east-west layers are M2, M4 and M6, M7 runs north-south and
+       M8 and M9 carry power only, and M6 alone holds about 590 tracks
+       against a bus of about 1,024 bits.
+     - medium
+     - The build's lever on the spine's repair buffers keeps to the present
+       layers (no buffers against noise, repair with 19% in hand); no net
+       changes layer.
+     - ``make power-congestion``: the global route's overflow table of the
+       build's top and a map of the routed top's track use by layer
+       (``scripts/congestion_map.py``, ``doc/images/palmas_smx_power_congestion.png``),
+       with its fault run, in ``runs/power_recovery.rst``.
+   * - R19
+     - With RTL changed under ``SMX_POWER`` but CI running only function
+       checks, an edit that breaks equivalence or leaves an endpoint
+       unconstrained lands green and shows only in ``make signoff``.
+     - medium
+     - The build does not use ``SMX_POWER``: its RTL is the 1100 grade's,
+       and the 1100 digests hold its netlists wherever it is synthesized.
+     - The digest check in the build's synthesis of both levels
+       (``scripts/netlist_digest.sh``, which ``make power-tile`` and ``make
+       power-top`` run, with ``make netlist-digest-fault``), and CI's
+       function checks of both build configurations.
    * - S1
      - A pass's two sum words and the next pass's first rescale word meet
        on the tile's statistics output when the gap between passes is two

@@ -8,12 +8,11 @@ are routed to GDS. The top has a clock tree of its own that is balanced
 against the tiles' trees, so the chip sees an insertion delay at ``clk`` and
 ``pclk`` and must allow for it.
 
-Release 1.2 (commit ``d7aefbe``) holds two speed grades. The 1250 grade
-(``clk`` at 800 ps) is signed off: the sign-off command says SIGNOFF PASS at
-both levels. The 1100 grade (909 ps, release 1.1 as released) is not: the
-command says SIGNOFF OPEN at both levels, since the tile's mutant score is
-open and the top's levels item is open with it. Every other check of the
-command passed at both levels of both grades (``runs/release_1_2.rst``).
+Release 1.3 (commit ``6531064``) holds two speed grades, both signed off
+at both levels and through the release bars (``runs/release_1_3.rst``):
+the 1100 grade (``clk`` at 909 ps, release 1.1 as released) and the 1250
+grade (800 ps, release 1.2). A low-power build of the 1100 grade, to be
+released as 1.4, is described below; it is not released yet.
 
 Release 1.1
 -----------
@@ -90,6 +89,45 @@ on a clean checkout of commit ``d7aefbe`` (``runs/release_1_2.rst``), which
 gave the same figures as the grade's development runs in
 ``runs/README.rst``. Its manifest names grade 1250, release 1.2 and the
 commit.
+
+Low-power build of the 1100 grade (release 1.4, not yet released)
+-----------------------------------------------------------------
+
+The low-power build is a drop-in for release 1.1 at 909 ps: the same
+netlists (the 1100 digests hold them), constraints, pins, pin order, die
+and floorplan, with less power (``runs/power_recovery.rst``). For the chip:
+
+* Nothing changes at the pins: its sign-off compares ports, pins, pin
+  order and outline with release 1.1's routed DEF at both levels.
+* Clock arrival. The top keeps release 1.1's placement and clock tree; the
+  buffers behind the spine's clock gates are taken out and one buffer at
+  the tree's root gives their delay back, so the registers keep release
+  1.1's clock arrival, to which the chip's tree is balanced. By the
+  project's own measurement (``make power-clock-arrival``) the mean
+  arrival at the port registers and at the reference pin stays within
+  8 ps of release 1.1's at SS and at FF (port registers +7.8 ps at SS and +5.2 ps at FF, the reference pin +6.6 and +4.3 ps). The registers without a
+  gate (154 in the spine) now see the edge about one gate buffer later than
+  the gated ones.
+* New views, written by ``make power-handoff`` into ``build/handoff-power``
+  with a manifest that names the build and the release. Its Liberty views
+  of the top differ from release 1.1's at the clock pin
+  (``make power-view-clock``, at the fastest input slew): at SS the
+  earliest register's clock-tree arc rises by 9.5 ps (503.5 to 512.9 ps)
+  and the latest's by 30.4 ps (589.2 to 619.5 ps), at FF by -0.2 and
+  +18.0 ps. The mean stays within 8 ps; the spread widens, since the
+  registers without a gate come one gate buffer later and the gates without
+  buffers vary with their loads. A chip that balances its tree to the
+  view's latest arc rather than to the mean should take release 1.1's
+  figure, to which the block's budgets count.
+* Power at TT under the workload: the tile 6.31 mW (release 1.1: 6.66),
+  the spine's own cells 12.68 mW (13.45), the block 113.68 mW
+  (120.07); full load 189.3 mW (200.3); leakage not above release 1.1's.
+  The build's targets of 10% less are missed (``signoff/pending``).
+* The top's repair puts no buffers against noise from neighbouring wires
+  on the nets into and over the tiles, which release 1.1's repair did
+  (5,185 buffers). The sign-off does not check crosstalk, so neither
+  release's noise margin on those nets is known; the build's are the more
+  exposed.
 
 Run
 ---
@@ -797,8 +835,11 @@ What was not checked
   between shift and capture, no test patterns and no fault coverage.
 * The synchronizers' mean time between failures.
 * The halo that the chip should keep around the block.
-* Sign-off. The tile's mutant score is open at 25 of 30 (26 needed), and
-  the top's levels item is open with it.
+* The low-power build's power targets: they are missed, and stand open in
+  ``signoff/pending``; the build is not released, and its views are not
+  the chip's until it is.
+* Crosstalk on the low-power build's nets into the tiles, which lost the
+  buffers that release 1.1's repair put there against noise.
 * A Liberty view of the top that carries the SDC's path exceptions with
   ``-through`` or ``-to``; the chip's timing of those paths should use the
   SDC.

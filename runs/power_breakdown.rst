@@ -84,100 +84,100 @@ Both builds
      - Change
    * - spine's own cells: Clock tree above the gates
      - 2.842
-     - 2.849
-     - +0.007
+     - 2.856
+     - +0.014
    * - spine's own cells: Clock tree below the gates
      - 1.015
-     - 0.038
-     - -0.977
+     - 0.051
+     - -0.964
    * - spine's own cells: Clock gates
      - 0.704
-     - 1.097
-     - +0.393
+     - 1.093
+     - +0.389
    * - spine's own cells: Register clock pins
      - 1.925
      - 1.906
      - -0.018
    * - spine's own cells: Register data
      - 1.299
-     - 1.327
-     - +0.028
+     - 1.328
+     - +0.029
    * - spine's own cells: Combinational logic (synthesized)
      - 0.752
-     - 0.990
-     - +0.238
+     - 0.996
+     - +0.244
    * - spine's own cells: Added: slew and load repair
      - 2.609
-     - 0.294
-     - -2.314
+     - 0.445
+     - -2.163
    * - spine's own cells: Added: timing repair
      - 1.458
-     - 2.684
-     - +1.226
+     - 2.416
+     - +0.958
    * - spine's own cells: Added: hold repair
      - 0.549
-     - 0.556
-     - +0.008
+     - 0.871
+     - +0.322
    * - spine's own cells: Added: port buffers
      - 0.601
-     - 0.835
-     - +0.235
+     - 0.958
+     - +0.357
    * - spine's own cells: Added: scan buffers
      - 0.005
      - 0.008
      - +0.003
    * - **spine's own cells: total**
      - **13.757**
-     - **12.585**
-     - **-1.172 (-8.5%)**
+     - **12.929**
+     - **-0.829 (-6.0%)**
    * - tile 7: Clock tree above the gates
      - 0.164
-     - 0.155
-     - -0.009
+     - 0.185
+     - +0.022
    * - tile 7: Clock tree below the gates
      - 1.298
-     - 0.904
-     - -0.394
+     - 0.974
+     - -0.324
    * - tile 7: Clock gates
      - 0.334
-     - 0.501
-     - +0.167
+     - 0.345
+     - +0.010
    * - tile 7: Register clock pins
      - 1.103
-     - 1.097
-     - -0.006
+     - 1.098
+     - -0.005
    * - tile 7: Register data
      - 0.942
-     - 0.941
-     - -0.000
+     - 0.935
+     - -0.007
    * - tile 7: Combinational logic (synthesized)
      - 2.393
-     - 2.352
-     - -0.041
+     - 2.351
+     - -0.042
    * - tile 7: Added: timing repair
      - 0.423
-     - 0.432
-     - +0.009
+     - 0.387
+     - -0.037
    * - tile 7: Added: hold repair
      - 0.052
-     - 0.072
-     - +0.020
+     - 0.078
+     - +0.026
    * - tile 7: Added: port buffers
      - 0.028
      - 0.026
-     - -0.003
+     - -0.002
    * - tile 7: Added: scan buffers
      - 0.000
      - 0.000
-     - -0.000
+     - +0.000
    * - **tile 7: total**
      - **6.737**
-     - **6.479**
-     - **-0.258 (-3.8%)**
+     - **6.378**
+     - **-0.359 (-5.3%)**
    * - **block**
      - **120.085**
-     - **114.819**
-     - **-5.266 (-4.4%)**
+     - **113.554**
+     - **-6.531 (-5.4%)**
 
 .. list-table:: Power at TT under full load (the busy window) (mW)
    :header-rows: 1
@@ -188,100 +188,100 @@ Both builds
      - Change
    * - spine's own cells: Clock tree above the gates
      - 2.842
-     - 2.849
-     - +0.007
+     - 2.856
+     - +0.014
    * - spine's own cells: Clock tree below the gates
      - 1.320
-     - 0.041
-     - -1.279
+     - 0.059
+     - -1.261
    * - spine's own cells: Clock gates
      - 0.753
-     - 1.269
-     - +0.516
+     - 1.262
+     - +0.509
    * - spine's own cells: Register clock pins
      - 2.470
-     - 2.446
+     - 2.447
      - -0.024
    * - spine's own cells: Register data
      - 2.215
-     - 2.264
-     - +0.049
+     - 2.266
+     - +0.051
    * - spine's own cells: Combinational logic (synthesized)
      - 1.311
-     - 1.726
-     - +0.415
+     - 1.738
+     - +0.426
    * - spine's own cells: Added: slew and load repair
      - 4.552
-     - 0.513
-     - -4.038
+     - 0.777
+     - -3.775
    * - spine's own cells: Added: timing repair
      - 2.544
-     - 4.683
-     - +2.139
+     - 4.216
+     - +1.672
    * - spine's own cells: Added: hold repair
      - 0.958
-     - 0.972
-     - +0.014
+     - 1.521
+     - +0.562
    * - spine's own cells: Added: port buffers
      - 1.049
-     - 1.459
-     - +0.410
+     - 1.673
+     - +0.624
    * - spine's own cells: Added: scan buffers
      - 0.009
      - 0.014
      - +0.006
    * - **spine's own cells: total**
      - **20.024**
-     - **18.237**
-     - **-1.786 (-8.9%)**
+     - **18.828**
+     - **-1.196 (-6.0%)**
    * - tile 7: Clock tree above the gates
      - 0.164
-     - 0.155
-     - -0.009
+     - 0.185
+     - +0.022
    * - tile 7: Clock tree below the gates
      - 2.201
-     - 1.514
-     - -0.686
+     - 1.641
+     - -0.560
    * - tile 7: Clock gates
      - 0.494
-     - 0.785
-     - +0.290
+     - 0.533
+     - +0.039
    * - tile 7: Register clock pins
      - 1.911
-     - 1.900
+     - 1.901
      - -0.010
    * - tile 7: Register data
      - 1.599
-     - 1.598
-     - -0.001
+     - 1.588
+     - -0.011
    * - tile 7: Combinational logic (synthesized)
      - 4.181
-     - 4.108
-     - -0.072
+     - 4.107
+     - -0.074
    * - tile 7: Added: timing repair
      - 0.739
-     - 0.754
-     - +0.015
+     - 0.675
+     - -0.065
    * - tile 7: Added: hold repair
      - 0.091
-     - 0.125
-     - +0.035
+     - 0.136
+     - +0.045
    * - tile 7: Added: port buffers
      - 0.050
      - 0.045
-     - -0.005
+     - -0.004
    * - tile 7: Added: scan buffers
      - 0.000
      - 0.000
-     - -0.000
+     - +0.000
    * - **tile 7: total**
      - **11.429**
-     - **10.985**
-     - **-0.444 (-3.9%)**
+     - **10.812**
+     - **-0.617 (-5.4%)**
    * - **block**
      - **200.328**
-     - **191.499**
-     - **-8.829 (-4.4%)**
+     - **189.346**
+     - **-10.982 (-5.5%)**
 
 .. list-table:: The tile under its bench's workload replay, at TT (mW)
    :header-rows: 1
@@ -292,48 +292,48 @@ Both builds
      - Change
    * - Clock tree above the gates
      - 0.164
-     - 0.155
-     - -0.009
+     - 0.185
+     - +0.022
    * - Clock tree below the gates
      - 1.297
-     - 0.904
-     - -0.393
+     - 0.974
+     - -0.324
    * - Clock gates
      - 0.334
-     - 0.500
-     - +0.167
+     - 0.344
+     - +0.010
    * - Register clock pins
      - 1.102
-     - 1.096
-     - -0.006
+     - 1.097
+     - -0.005
    * - Register data
      - 0.942
-     - 0.941
-     - -0.000
+     - 0.935
+     - -0.007
    * - Combinational logic (synthesized)
      - 2.393
-     - 2.352
-     - -0.041
+     - 2.351
+     - -0.042
    * - Added: timing repair
      - 0.423
-     - 0.432
-     - +0.009
+     - 0.387
+     - -0.037
    * - Added: hold repair
      - 0.052
-     - 0.072
-     - +0.020
+     - 0.078
+     - +0.026
    * - Added: port buffers
      - 0.029
-     - 0.026
+     - 0.027
      - -0.003
    * - Added: scan buffers
      - 0.000
      - 0.000
-     - +0.000
+     - -0.000
    * - **total**
      - **6.737**
-     - **6.479**
-     - **-0.258 (-3.8%)**
+     - **6.377**
+     - **-0.359 (-5.3%)**
 
 .. list-table:: The tile by pipeline section, workload replay at TT, release 1.1 / build (mW)
    :header-rows: 1
@@ -345,81 +345,81 @@ Both builds
      - Added cells
      - Total
    * - tanh
-     - 1.123 / 1.007
-     - 0.475 / 0.477
-     - 1.694 / 1.667
-     - 0.324 / 0.338
-     - 3.617 / 3.489
+     - 1.123 / 0.978
+     - 0.475 / 0.470
+     - 1.694 / 1.671
+     - 0.324 / 0.294
+     - 3.617 / 3.414
    * - shared
-     - 0.570 / 0.449
+     - 0.570 / 0.428
      - 0.000 / 0.000
-     - 0.016 / 0.014
-     - 0.010 / 0.009
-     - 0.596 / 0.472
+     - 0.016 / 0.013
+     - 0.010 / 0.007
+     - 0.596 / 0.448
    * - block_store
-     - 0.201 / 0.239
-     - 0.189 / 0.188
+     - 0.201 / 0.238
+     - 0.189 / 0.189
      - 0.118 / 0.113
-     - 0.074 / 0.078
-     - 0.582 / 0.618
+     - 0.074 / 0.075
+     - 0.582 / 0.616
    * - scale_convert
-     - 0.163 / 0.157
+     - 0.163 / 0.144
      - 0.066 / 0.066
-     - 0.223 / 0.222
+     - 0.223 / 0.219
      - 0.010 / 0.009
-     - 0.463 / 0.454
+     - 0.463 / 0.438
    * - cap_round
-     - 0.123 / 0.104
-     - 0.062 / 0.060
-     - 0.202 / 0.198
-     - 0.005 / 0.004
-     - 0.393 / 0.365
+     - 0.123 / 0.099
+     - 0.062 / 0.061
+     - 0.202 / 0.197
+     - 0.005 / 0.002
+     - 0.393 / 0.359
    * - control
-     - 0.297 / 0.247
+     - 0.297 / 0.286
      - 0.054 / 0.054
      - 0.009 / 0.009
      - 0.015 / 0.013
-     - 0.375 / 0.323
+     - 0.375 / 0.362
    * - lane s00
-     - 0.098 / 0.104
+     - 0.098 / 0.106
      - 0.053 / 0.054
      - 0.000 / 0.000
-     - 0.051 / 0.062
-     - 0.202 / 0.220
+     - 0.051 / 0.073
+     - 0.202 / 0.233
    * - row_sum
-     - 0.144 / 0.167
+     - 0.144 / 0.142
      - 0.010 / 0.010
      - 0.031 / 0.031
      - 0.005 / 0.005
-     - 0.190 / 0.213
+     - 0.190 / 0.189
    * - exp_fp8
-     - 0.084 / 0.076
+     - 0.084 / 0.071
      - 0.017 / 0.017
-     - 0.072 / 0.071
-     - 0.002 / 0.002
-     - 0.175 / 0.166
+     - 0.072 / 0.072
+     - 0.002 / 0.001
+     - 0.175 / 0.161
    * - rescale
-     - 0.022 / 0.027
+     - 0.022 / 0.028
      - 0.008 / 0.007
-     - 0.022 / 0.022
+     - 0.022 / 0.021
      - 0.001 / 0.002
-     - 0.053 / 0.057
+     - 0.053 / 0.060
    * - config
-     - 0.045 / 0.052
+     - 0.045 / 0.053
      - 0.002 / 0.002
      - 0.000 / 0.000
      - 0.000 / 0.001
      - 0.048 / 0.055
    * - lane s19
-     - 0.026 / 0.028
+     - 0.026 / 0.026
      - 0.005 / 0.005
      - 0.003 / 0.003
      - 0.000 / 0.000
-     - 0.034 / 0.036
+     - 0.034 / 0.034
    * - outputs
      - 0.000 / 0.000
      - 0.000 / 0.000
      - 0.003 / 0.003
      - 0.007 / 0.007
-     - 0.009 / 0.010
+     - 0.009 / 0.009
 

@@ -70,7 +70,7 @@ palmas_smx_power,exceptions,18
 palmas_smx_power,hold_slack_ns,0.00773
 palmas_smx_power,max_delays_ns,10.909
 palmas_smx_power,period_ns,0.909
-palmas_smx_power,power_mw,12.6779
+palmas_smx_power,power_mw,113.676
 palmas_smx_power,setup_slack_ns,0.011973
 palmas_smx_power,spine_power_mw,12.6779
 palmas_smx_power,synth_cells,15406
