@@ -330,7 +330,7 @@ SIGNOFF_RELEASE ?= --release
 # write them, so SIGNOFF_RECORD takes effect only with SIGNOFF_RELEASE=.
 SIGNOFF_RECORD_RUN = $(if $(SIGNOFF_RELEASE),,$(SIGNOFF_RECORD))
 OWN_ROUTED_CHECKS = flat-timing-ss flat-timing-ff power-ratio vt-share leakage-ratio
-SIGNOFF_STEPS = \
+SIGNOFF_STEPS_1100 = \
   "tile layout:$(MAKE) --no-print-directory finish-tile slice-report-tile slice-report-tile-routed tile-picture-final" \
   "top layout:$(MAKE) --no-print-directory equiv-top top-finish top-gds-dedupe-fault top-picture-final TILE_STAGE=6_final" \
   "leakage ECO:$(MAKE) --no-print-directory eco slice-report-tile-leakage release-lef netlist-digest-fault" \
@@ -342,7 +342,8 @@ SIGNOFF_STEPS = \
   "own checks' faults:$(MAKE) --no-print-directory $(addsuffix -fault,$(OWN_ROUTED_CHECKS)) OWN_STAGE=leakage" \
   "utilization:$(MAKE) --no-print-directory utilization utilization-fault" \
   "hand-off:$(MAKE) --no-print-directory handoff" \
-  "hand-off fault:$(MAKE) --no-print-directory handoff-fault" \
+  "hand-off fault:$(MAKE) --no-print-directory handoff-fault"
+SIGNOFF_STEPS_1250 = \
   "1250 layout:$(MAKE) --no-print-directory grade-1250-top grade-1250-pictures" \
   "1250 leakage ECO:$(MAKE) --no-print-directory grade-1250-eco" \
   "1250 tile sign-off:signoff run signoff/smx_tile_1250.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD_RUN)" \
@@ -350,7 +351,8 @@ SIGNOFF_STEPS = \
   "1250 scan shift:$(MAKE) --no-print-directory grade-1250-scan" \
   "1250 reset simulation:$(MAKE) --no-print-directory grade-1250-reset" \
   "1250 own checks:$(MAKE) --no-print-directory grade-1250-own-checks" \
-  "1250 hand-off:$(MAKE) --no-print-directory grade-1250-handoff" \
+  "1250 hand-off:$(MAKE) --no-print-directory grade-1250-handoff"
+SIGNOFF_STEPS_POWER = \
   "power layout:$(MAKE) --no-print-directory power-top power-pictures" \
   "power leakage ECO:$(MAKE) --no-print-directory power-eco" \
   "power tile sign-off:signoff run signoff/smx_tile_power.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD_RUN)" \
@@ -362,12 +364,25 @@ SIGNOFF_STEPS = \
     power-congestion-fault power-correlation power-correlation-fault" \
   "power hand-off:$(MAKE) --no-print-directory power-handoff power-view-clock power-view-clock-fault"
 
+# The 1100 grade's steps come first, since both other builds read its
+# layouts; then the 1250 grade's and the low-power build's run side by side
+# (each in its own build folders, at the same pinned thread counts), each
+# into a log of its own under build/signoff-steps, which is printed when
+# both have ended.
+SIGNOFF_GROUP_LOGS = build/signoff-steps
 signoff:
 	@$(if $(and $(SIGNOFF_RELEASE),$(SIGNOFF_RECORD)),echo "make signoff: the release runs compare their figures with runs/signoff.csv; $(SIGNOFF_RECORD) is not passed";)
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "== $${step%%:*}"; sh -c "$${step#*:}" || failed="$$failed, $${step%%:*}"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$${failed#,}"; exit 1; fi; \
+	@rm -rf $(SIGNOFF_GROUP_LOGS) && mkdir -p $(SIGNOFF_GROUP_LOGS); \
+	steps() { group=$$1; shift; : > $(SIGNOFF_GROUP_LOGS)/$$group.failed; for step in "$$@"; do \
+	  echo "== $${step%%:*} ($$(date -u +%T))"; \
+	  sh -c "$${step#*:}" || echo "$${step%%:*}" >> $(SIGNOFF_GROUP_LOGS)/$$group.failed; \
+	done; echo "== $$group steps ended ($$(date -u +%T))"; }; \
+	steps 1100 $(SIGNOFF_STEPS_1100); \
+	steps 1250 $(SIGNOFF_STEPS_1250) > $(SIGNOFF_GROUP_LOGS)/1250.log 2>&1 & \
+	steps power $(SIGNOFF_STEPS_POWER) > $(SIGNOFF_GROUP_LOGS)/power.log 2>&1; \
+	wait; cat $(SIGNOFF_GROUP_LOGS)/1250.log $(SIGNOFF_GROUP_LOGS)/power.log; \
+	failed=$$(cat $(SIGNOFF_GROUP_LOGS)/1100.failed $(SIGNOFF_GROUP_LOGS)/1250.failed $(SIGNOFF_GROUP_LOGS)/power.failed | paste -sd, | sed 's/,/, /g'); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 FORCE:
