@@ -11,9 +11,10 @@ EQUIV_EXE ?= eqcheck
 # real folder with its inputs one folder below.
 TOP_EQUIV = $(TOP_BUILD)/equiv
 
-# top_equiv_inputs(folder): the tile's view, the hints and the reference
+# top_equiv_inputs(folder): the tile's view that synthesis read
+# (TOP_SYNTH_TILE_VIEWS), the hints and the reference
 top_equiv_inputs = rm -rf $(1) && mkdir -p $(1)/in && \
-  cp $(TILE_VIEWS)/smx_tile_ss.lib $(1)/in/smx_tile_ss.lib && \
+  cp $(TOP_SYNTH_TILE_VIEWS)/smx_tile_ss.lib $(1)/in/smx_tile_ss.lib && \
   cp -r $(dir $(TOP_NETLIST))hints $(1)/in/hints && \
   cd $(1) && $(SYNTH_EXE) ref --top palmas_smx $(foreach lib,$(TOP_LIBS_SS) in/smx_tile_ss.lib,--lib $(lib)) \
     $(foreach define,$(SYNTH_DEFINES),-D $(define)) -o in/ref.v --findings in/ref.v.findings $(TOP_RTL) > ref.log 2>&1 || { tail -5 ref.log; exit 1; }
