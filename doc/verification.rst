@@ -388,6 +388,27 @@ it has carried a word. The runs, times, mutant scores and coverage are in
 ``runs/tile_bench.rst``. ``tests/tile_bench/run.sh`` checks both generators
 and runs the bench at both grades in the simulator.
 
+Unit tests of the lane and the tile
+-----------------------------------
+
+``tests/lane/run.sh``, which ``make ci`` runs first, lints the tile's RTL,
+checks the lane's units bit for bit against vectors of the model
+(``model/lane_vectors.py``, ``tests/lane/make_vectors.py``), and runs five
+stream tests of the whole tile (``tests/lane/tb_tile.sv``: basic, short
+passes with configuration changes, configuration changes, mixed lengths
+with gaps and stalls, and a reset in the middle), each checking every
+probability and statistics word against the model.
+
+The tile's stream tests read one score for each lane, and their streams
+were written for one lane from the start, while the RTL has two: the bench
+skipped every line, checked nothing and printed ``0 passed, 0 failed``,
+which the script counted as a pass. The script now reads LANES from
+``rtl/smx_pkg.sv`` and writes the streams for it, and a run that checks
+nothing fails. With the streams for two lanes the five tests check 483,
+741, 279, 1,026 and 1,026 words and all pass (``make ci``, commit of this
+change); run on one-lane streams, the script printed ``nothing was
+checked`` for all five and failed, as it must.
+
 Not covered
 -----------
 

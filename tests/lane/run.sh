@@ -26,6 +26,11 @@ tally() {
     return
   fi
   echo "$2: $line"
+  # A run that checked nothing is a failure, not a pass.
+  if [ "$(echo "$line" | cut -d' ' -f1)" -eq 0 ] && [ "$(echo "$line" | cut -d' ' -f3)" -eq 0 ]; then
+    echo "$2: nothing was checked"
+    failed=$((failed + 1))
+  fi
   passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
   failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
 }
@@ -39,17 +44,20 @@ else
 fi
 
 # VECTORS
+# The tile's streams carry one score a lane, as many lanes as the RTL has.
+lanes=$(sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' "$root/rtl/smx_pkg.sv")
+[ -n "$lanes" ] || { echo "cannot read LANES from rtl/smx_pkg.sv"; exit 1; }
 python3 "$root/model/lane_vectors.py" --kind lane --count 3000 --out "$build/vectors/lane.txt" > /dev/null
 python3 "$root/model/lane_vectors.py" --kind exp --count 3000 --out "$build/vectors/exp.txt" > /dev/null
 python3 "$root/model/lane_vectors.py" --kind rescale --count 3000 --out "$build/vectors/rescale.txt" > /dev/null
 python3 "$here/make_vectors.py" --kind sum --count 400 --out "$build/vectors/sum.txt" > /dev/null
 python3 "$here/make_vectors.py" --kind sweep --out "$build/vectors/sweep" > /dev/null
-python3 "$here/make_vectors.py" --kind tile --out "$build/vectors/basic" > /dev/null
-python3 "$here/make_vectors.py" --kind tile --seed 7 --change-config \
+python3 "$here/make_vectors.py" --kind tile --lanes "$lanes" --out "$build/vectors/basic" > /dev/null
+python3 "$here/make_vectors.py" --kind tile --lanes "$lanes" --seed 7 --change-config \
   --key-lens 1,1,1,1,16,1,17,1,40,2,16,16,3,1,33,48,1,200,15,1,1,16 --out "$build/vectors/short" > /dev/null
-python3 "$here/make_vectors.py" --kind tile --seed 21 --change-config \
+python3 "$here/make_vectors.py" --kind tile --lanes "$lanes" --seed 21 --change-config \
   --key-lens 16,16,16,32,16,16,48,16,16,16,16,16 --out "$build/vectors/config" > /dev/null
-python3 "$here/make_vectors.py" --kind tile --seed 3 \
+python3 "$here/make_vectors.py" --kind tile --lanes "$lanes" --seed 3 \
   --key-lens 33,1,64,130,17,2,16,100,40,1,15,32,31,17,1,64,33,16,2,130 --out "$build/vectors/mixed" > /dev/null
 
 # BUILD
