@@ -405,8 +405,8 @@ skipped every line, checked nothing and printed ``0 passed, 0 failed``,
 which the script counted as a pass. The script now reads LANES from
 ``rtl/smx_pkg.sv`` and writes the streams for it, and a run that checks
 nothing fails. With the streams for two lanes the five tests check 483,
-741, 279, 1,026 and 1,026 words and all pass (``make ci``, commit of this
-change); run on one-lane streams, the script printed ``nothing was
+741, 279, 1,026 and 1,026 words and all pass (a run of
+``tests/lane/run.sh`` at this change); run on one-lane streams, it printed ``nothing was
 checked`` for all five and failed, as it must.
 
 Not covered

@@ -623,12 +623,16 @@ sign-off command judges all four configurations at the release bars
 2 h 48 min on 15 cores (`runs/release_1_3.rst <release_1_3.rst>`__).
 
 
-After the 1250 grade, ``make signoff`` builds the 1100 grade's low-power
-build in ``build/power`` (``flow/grade_power.mk``): the tile laid out again
+Beside the 1250 grade's steps, once release 1.1's have ended, ``make
+signoff`` builds the 1100 grade's low-power build in ``build/power`` (``flow/grade_power.mk``): the tile laid out again
 and the top on release 1.1's placement and tree (``make power-top``), their
 leakage recovery (``make power-eco``), the sign-off command on
 ``signoff/smx_tile_power.toml`` and then ``signoff/palmas_smx_power.toml``,
 its scan, reset and own checks, the review rows R15, R16 and R18 (clock
 arrival, extraction correlation, congestion), and its views in
 ``build/handoff-power`` with a manifest that names the build and the
-release (`power_recovery <power_recovery.rst>`__).
+release (`power_recovery <power_recovery.rst>`__). The two groups of
+steps, each in its own build folders, write their output into
+``build/signoff-steps/1250.log`` and ``build/signoff-steps/power.log``,
+which the run prints when both have ended, each step with the time it
+started; the run fails at the end if any step of any group failed.
