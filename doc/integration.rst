@@ -90,12 +90,16 @@ gave the same figures as the grade's development runs in
 ``runs/README.rst``. Its manifest names grade 1250, release 1.2 and the
 commit.
 
-Low-power build of the 1100 grade (release 1.4, not yet released)
------------------------------------------------------------------
+Low-power build of the 1100 grade (release 1.4)
+-----------------------------------------------
 
 The low-power build is a drop-in for release 1.1 at 909 ps: the same
 netlists (the 1100 digests hold them), constraints, pins, pin order, die
-and floorplan, with less power (``runs/power_recovery.rst``). For the chip:
+and floorplan, with less power (``runs/power_recovery.rst``). It is
+released as 1.4 (commit ``812ee11``, ``runs/release_1_4.rst``) but **not
+signed off**: it misses its power targets, and the sign-off command fails
+both its configurations at the release bars on those goals alone. The
+views are ``make power-handoff``'s in ``build/handoff-power``. For the chip:
 
 * Nothing changes at the pins: its sign-off compares ports, pins, pin
   order and outline with release 1.1's routed DEF at both levels.

@@ -434,7 +434,8 @@ mutant check, open at 25 of 30 with the top's bench, passes there with 27
 of 30.
 The full sign-off is recorded in `signoff`_, release 1.0 in
 `release_1_0`_, release 1.1 in `release_1_1`_, release 1.2 in
-`release_1_2`_, release 1.3 in `release_1_3 <release_1_3.rst>`_, the tile's
+`release_1_2`_, release 1.3 in `release_1_3 <release_1_3.rst>`_, release 1.4
+in `release_1_4 <release_1_4.rst>`_, the tile's
 own testbench in `tile_bench <tile_bench.rst>`_, release 1.1's leakage ECO in
 `leakage_recovery`_, the RTL freeze in `rtl_freeze <rtl_freeze.rst>`_, the checks
 of our own in `own_checks <own_checks.rst>`_, and the tile's mutant score
@@ -446,6 +447,40 @@ Release history
 The README gives the builds as they stand; below is how they came, as the
 README gave each release at its time (tables as written there). Each
 release's own record is named in it and stays as written.
+
+Release 1.4
+-----------
+
+**Release 1.4 is commit ``812ee11``.** It adds the 1100 grade's low-power
+build, a drop-in for release 1.1 built from its netlists, constraints, pins
+and floorplan with less power (`runs/power_recovery.rst
+<power_recovery.rst>`__, `runs/power_breakdown.rst <power_breakdown.rst>`__),
+and keeps releases 1.1 and 1.2 as released. A clean ``make signoff
+SIGNOFF_RECORD=--record`` of that commit beside the lock judged all six
+release configurations at the release bars in 3 h 05 min, and ended
+``make signoff: failed: power tile sign-off, power top sign-off, power own
+checks`` (`runs/release_1_4.rst <release_1_4.rst>`__):
+
+::
+
+    | Build | Level | Configuration | Release bars |
+    |---|---|---|---|
+    | 1100 (release 1.1) | tile | ``signoff/smx_tile_leakage.toml`` | **SIGNOFF PASS**, 30 checks |
+    | 1100 (release 1.1) | top | ``signoff/palmas_smx_leakage.toml`` | **SIGNOFF PASS**, 32 checks |
+    | 1250 (release 1.2) | tile | ``signoff/smx_tile_1250.toml`` | **SIGNOFF PASS**, 29 checks |
+    | 1250 (release 1.2) | top | ``signoff/palmas_smx_1250.toml`` | **SIGNOFF PASS**, 31 checks |
+    | 1100 low-power | tile | ``signoff/smx_tile_power.toml`` | **SIGNOFF FAIL**: goals (power 6.312 mW, 5.997 needed) |
+    | 1100 low-power | top | ``signoff/palmas_smx_power.toml`` | **SIGNOFF FAIL**: goals (block 113.68 mW, 108.06 needed; spine 12.68 mW, 12.10 needed), levels |
+
+- **The low-power build misses its power targets and is not signed
+  off.** It draws 5.3% less than release 1.1 (tile 6.312 against 6.664 mW,
+  block 113.68 against 120.07 mW, spine 12.68 against 13.45 mW, full load
+  189.35 against 200.33 mW), where 10% was asked. Its leakage targets are
+  met (tile 0.007925 mW, spine 0.00460 mW), and so is every other target:
+  timing at both levels and flat, clock arrival within 8 ps of release
+  1.1's, IR drop, SLVT, slices, scan, reset and the drop-in check.
+- Releases 1.1 and 1.2 clear the release bars again with release 1.3's
+  figures.
 
 Release 1.3
 -----------

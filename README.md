@@ -28,28 +28,32 @@ pins. The other builds' pictures are in the floorplan note.
 | 1100 grade | 1.1 | top | `signoff/palmas_smx_leakage.toml` | **SIGNOFF PASS**, 32 checks | cleared |
 | 1250 grade | 1.2 | tile | `signoff/smx_tile_1250.toml` | **SIGNOFF PASS**, 29 checks | cleared |
 | 1250 grade | 1.2 | top | `signoff/palmas_smx_1250.toml` | **SIGNOFF PASS**, 31 checks | cleared |
-| 1100 low-power build | 1.4, not yet released | tile | `signoff/smx_tile_power.toml` | **SIGNOFF OPEN**: 28 checks pass; the power goal stands open | not run |
-| 1100 low-power build | 1.4, not yet released | top | `signoff/palmas_smx_power.toml` | **SIGNOFF OPEN**: 28 checks pass; the power goals and the tile's open run (levels) stand open | not run |
+| 1100 low-power build | 1.4 | tile | `signoff/smx_tile_power.toml` | **SIGNOFF OPEN**: 28 checks pass; the power goal stands open | **not cleared**: SIGNOFF FAIL on the power goal |
+| 1100 low-power build | 1.4 | top | `signoff/palmas_smx_power.toml` | **SIGNOFF OPEN**: 29 checks pass; the power goals and the tile's open run (levels) stand open | **not cleared**: SIGNOFF FAIL on the power goals and levels |
 
-The first four rows are the release 1.3 run, a clean `make signoff` of
-commit `6531064` beside the lock ([runs/release_1_3.rst](runs/release_1_3.rst)).
-The low-power build's rows are development runs of the sign-off command on
-this checkout's build (`runs/power_recovery.rst`); release 1.4 is made when
-a clean `make signoff` of its commit has run. **The low-power build misses
-its power targets**: the tile draws 6.31 mW against the 5.997 mW asked
-(release 1.1: 6.66 mW), the spine 12.68 mW against 12.10 mW, the block
-113.68 mW against 108.06 mW, and full load 189.3 mW against 180.3 mW.
-These targets stand open in `signoff/pending` with their causes; every
-other target of the build is met. The release history is in
+Every row is the release 1.4 run, a clean `make signoff` of commit
+`812ee11` beside the lock, which judged all six configurations at the
+release bars ([runs/release_1_4.rst](runs/release_1_4.rst)); the sign-off
+column of the low-power rows is the same layouts judged without the bars,
+where items on the pending list stand open, in a trial of the same commit
+from an empty build folder (`runs/release_1_4.rst`).
+**The low-power build misses its power targets** and is not signed off:
+the tile draws 6.31 mW against the 5.997 mW asked (release 1.1: 6.66 mW),
+the spine 12.68 mW against 12.10 mW, the block 113.68 mW against
+108.06 mW, and full load 189.3 mW against 180.3 mW. These targets stand
+open in `signoff/pending` with their causes; every other target of the
+build is met. The release history is in
 [runs/README.rst](runs/README.rst).
 
 ## Targets
 
-The 1100 and 1250 columns are the release 1.3 run's figures, which are
-release 1.2's figure for figure ([runs/release_1_3.rst](runs/release_1_3.rst),
-[runs/signoff.rst](runs/signoff.rst)); the low-power build's are the
-development runs of [runs/power_recovery.rst](runs/power_recovery.rst).
-Each figure's run is named in those records.
+Every column is the release 1.4 run's figures
+([runs/release_1_4.rst](runs/release_1_4.rst)); the 1100 and 1250 columns
+equal release 1.2's and 1.3's figure for figure
+([runs/release_1_3.rst](runs/release_1_3.rst), [runs/signoff.rst](runs/signoff.rst)),
+and the low-power column those of the development runs of
+[runs/power_recovery.rst](runs/power_recovery.rst). Each figure's run is
+named in those records.
 
 | Target | Specification | 1100 grade (release 1.1) | 1250 grade (release 1.2) | 1100 low-power build |
 |---|---|---|---|---|
