@@ -38,8 +38,15 @@ CLOCK_GATE = ICGx1_ASAP7_75t_R
 CLOCK_GATE_DONT_USE = ICGx1_ASAP7_75t_L ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 # SYNTHESIS
+# The low-power build's tile gives a workload dump and a weight of power
+# (flow/grade_power.mk); the grades leave these empty.
+SYNTH_ACTIVITY ?=
+SYNTH_ACTIVITY_SCOPE ?= smx_tile_tb/dut
+SYNTH_POWER_ARGS ?=
+SYNTH_GATE_ARGS ?=
 # synth_run(rtl files, sdc, output folder)
-synth_run = env SYNTH_TOP=smx_tile SYNTH_RTL="$(1)" SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_SDC="$(2)" SYNTH_OUT="$(3)" \
+synth_run = env SYNTH_TOP=smx_tile SYNTH_ACTIVITY="$(SYNTH_ACTIVITY)" SYNTH_ACTIVITY_SCOPE="$(SYNTH_ACTIVITY_SCOPE)" \
+  SYNTH_POWER_ARGS="$(SYNTH_POWER_ARGS)" SYNTH_GATE_ARGS="$(SYNTH_GATE_ARGS)" SYNTH_RTL="$(1)" SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_SDC="$(2)" SYNTH_OUT="$(3)" \
   SYNTH_LIBERTY="$(SLOW_LIBERTY)" SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATE=$(CLOCK_GATE) \
   SYNTH_DONT_USE="$(PLATFORM_DONT_USE) $(FLOP_DONT_USE) $(CLOCK_GATE_DONT_USE)" \
   $(SYNTH_EXE) tools/synth.tcl > $(3)/synth.log 2>&1

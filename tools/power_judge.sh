@@ -103,4 +103,17 @@ if [ $status -ne 0 ]; then
 fi
 python3 scripts/power_breakdown.py --tables "$out" --tile-netlist "$netlist" "${top_option[@]}" \
   --windows "${windows// /,}" --json "$out/breakdown.json" | tee "$out/breakdown.txt"
+
+# LEAKAGE AND SLVT CELLS
+# Beside the total, since the leakage recovery can't take an SLVT cell
+# back: leakage of the first window's rows by level, and SLVT cells in each
+# netlist.
+first=${windows%% *}
+awk -F'\t' '!/^#/ && $1 != "level" { if (NF != 8) { bad = 1; exit } leak[$1] += $6; rows[$1]++ }
+  END { if (bad || length(rows) == 0) { print "FAIL  unreadable rows in " FILENAME; exit 1 }
+        for (level in rows) printf "judge: %s leakage %.6f mW over %d cells\n", level, leak[level] * 1e3, rows[level] }' \
+  "$out/$first.tsv" | tee "$out/leakage.txt"
+for file in $netlists; do
+  printf 'judge: %s SLVT cells %d\n' "$(basename "$file")" "$(grep -cE '^\s*\S+_ASAP7_75t_SL\s' "$file" || true)"
+done | tee -a "$out/leakage.txt"
 rm -f "$out/workload.vcd"

@@ -1,3 +1,7 @@
+proc env_words {name} {
+  expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+
 # LIBRARIES
 foreach library $::env(SYNTH_LIBERTY) {
   read_liberty $library
@@ -13,7 +17,7 @@ set_port_buffer -none
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) {*}[env_words SYNTH_GATE_ARGS]
 
 # DESIGN
 # The grade's define, where one is set, selects its pipeline.
@@ -23,8 +27,14 @@ read_rtl -top $::env(SYNTH_TOP) {*}$defines {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # SYNTHESIS
+# A build for power (SYNTH_ACTIVITY, SYNTH_POWER_ARGS) prices switching by
+# a dump of the tile's ports under its workload. The grades set neither, so
+# their netlists stay those that the digests hold.
+if {[env_words SYNTH_ACTIVITY] ne ""} {
+  read_activity -scope $::env(SYNTH_ACTIVITY_SCOPE) -clock clk $::env(SYNTH_ACTIVITY)
+}
 set out $::env(SYNTH_OUT)
-synthesize -stages $out/stages
+synthesize -stages $out/stages {*}[env_words SYNTH_POWER_ARGS]
 write_hints $out/hints
 write_netlist $out/$::env(SYNTH_TOP).v
 write_register_record $out/registers.tsv
