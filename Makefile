@@ -54,6 +54,12 @@ config_part = $(shell { sed '/^\# $(1)$$/,$$d' $(TILE_BASE_CONFIG); \
 RELEASE_1_1_DIGESTS = $(CURDIR)/release/1.1/netlists.sha256
 release_digest = $(if $(SYNTH_DEFINES),echo "netlist digest: a build with $(SYNTH_DEFINES) is not the 1100 grade; not compared",\
   $(CURDIR)/scripts/netlist_digest.sh $(1) $(2) $(RELEASE_1_1_DIGESTS))
+# A build with a netlist of its own names its digest file and kind, which
+# hold whatever its define (the low-power build, flow/grade_power.mk).
+TILE_DIGESTS ?=
+TILE_DIGEST_KIND ?= tile
+tile_digest = $(if $(TILE_DIGESTS),$(CURDIR)/scripts/netlist_digest.sh $(1) $(TILE_DIGEST_KIND) $(TILE_DIGESTS),\
+  $(call release_digest,$(1),tile))
 
 # The fault changes one character of a copy of the tile's netlist.
 netlist-digest-fault: $(STAMPS)/synth.done
@@ -64,13 +70,13 @@ netlist-digest-fault: $(STAMPS)/synth.done
 
 # SYNTHESIS
 $(STAMPS)/synth.sum: FORCE
-	$(call stamp,synth,$(TILE_RTL) tools/synth.tcl tools/flow.mk $(FUNC_SDC),$(TILE_RTL)$(if $(SYNTH_DEFINES), $(SYNTH_DEFINES)))
+	$(call stamp,synth,$(TILE_RTL) tools/synth.tcl tools/flow.mk $(FUNC_SDC) $(SYNTH_ACTIVITY),$(TILE_RTL)$(if $(SYNTH_DEFINES), $(SYNTH_DEFINES))$(if $(SYNTH_POWER_ARGS)$(SYNTH_GATE_ARGS), $(SYNTH_POWER_ARGS) $(SYNTH_GATE_ARGS)))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	rm -rf $(TILE_BUILD)/synth && mkdir -p $(TILE_BUILD)/synth
 	$(call synth_run,$(abspath $(TILE_RTL)),$(abspath $(FUNC_SDC)),$(TILE_BUILD)/synth)
 	cat $(TILE_BUILD)/synth/count.txt
-	$(call release_digest,$(TILE_BUILD)/synth/smx_tile.v,tile)
+	$(call tile_digest,$(TILE_BUILD)/synth/smx_tile.v)
 	$(call flow_run,do-yosys do-1_synth)
 	touch $@
 
@@ -258,8 +264,8 @@ CI_JOBS ?= 4
 
 ci: ci-model ci-lane ci-bench
 	$(MAKE) --no-print-directory -j 8 ci-function-tile ci-function-top ci-function-tile-1250 ci-function-top-1250 \
-	  ci-function-tile-power ci-function-top-power ci-layout ci-layout-1250
-	$(MAKE) --no-print-directory ci-faults
+	  ci-function-tile-power ci-function-top-power ci-layout ci-layout-1250 ci-layout-power
+	$(MAKE) --no-print-directory ci-early-top-power ci-faults
 
 ci-model:
 	python3 model/smx_model.py --selftest
@@ -286,9 +292,8 @@ ci-function-tile-1250:
 ci-function-top-1250:
 	signoff run signoff/palmas_smx_1250.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function-top-1250
 
-# The low-power build's function checks. Its RTL is the 1100 grade's with no
-# define, so synthesis gives release 1.1's netlists, which the digests check
-# wherever the build is synthesized (R19 of the design review).
+# The low-power build's function checks (its layout steps in CI are in
+# flow/grade_power.mk).
 ci-function-tile-power:
 	signoff run signoff/smx_tile_power.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function-tile-power
 

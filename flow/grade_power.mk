@@ -11,8 +11,18 @@
 # Include after the other make files.
 POWER_BUILD_DIR ?= $(CURDIR)/build/power
 
+# SYNTHESIS FOR POWER (release 1.5)
+# The build's tile has a netlist of its own: synthesis weighs the power of
+# the tile bench's workload at the tile's ports (the dump below) against
+# area. Its digest stands in POWER_DIGESTS, release 1.1's in release/1.1.
+POWER_SYNTH_ARGS ?= -goal power -effort high
+POWER_GATE_ARGS ?=
+POWER_DIGESTS ?= $(CURDIR)/release/1.5/netlists.sha256
+
 # power_settings(build folder)
 power_settings = TILE_BUILD=$(1)/tile TOP_BUILD=$(1)/top-flow \
+  SYNTH_ACTIVITY=$(1)/tile/tile_ports.vcd SYNTH_POWER_ARGS="$(POWER_SYNTH_ARGS)" SYNTH_GATE_ARGS="$(POWER_GATE_ARGS)" \
+  TILE_DIGESTS=$(POWER_DIGESTS) TILE_DIGEST_KIND=tile-power \
   TILE_CONFIG=flow/smx_tile_power/config.mk TOP_CONFIG=$(CURDIR)/flow/palmas_smx_power/config.mk \
   TILE_RESULTS=$(1)/tile/flow/results/asap7/smx_tile/base \
   TILE_PIN_INPUTS="$(CURDIR)/release/1.1/smx_tile.lef $(CURDIR)/flow/scripts/pins_from_lef.tcl" \
@@ -39,6 +49,34 @@ POWER_TILE_PORTS_VCD = $(POWER_BUILD_DIR)/tile/tile_ports.vcd
 $(POWER_TILE_PORTS_VCD): $(foreach file,$(shell python3 -c "import json; print(' '.join(json.load(open('designs/smx_tile.json'))['files']))"),$(file)) \
   tests/tile_bench/smx_tile_tb.sv $(wildcard tests/cases/tile/*) tools/port_vcd.sh
 	tools/port_vcd.sh tile $@
+
+# The digest file is written by this target from a synthesis of its own
+# into the build's digest folder; a change of the RTL, the dump or the
+# settings above must be followed by it and a commit of the file.
+.PHONY: power-netlist-digest power-netlist-digest-write
+power-netlist-digest: $(POWER_TILE_PORTS_VCD)
+	$(MAKE) --no-print-directory power-netlist-digest-write $(POWER_GRADE)
+
+power-netlist-digest-write:
+	rm -rf $(POWER_BUILD_DIR)/digest && mkdir -p $(POWER_BUILD_DIR)/digest
+	$(call synth_run,$(abspath $(TILE_RTL)),$(abspath $(FUNC_SDC)),$(POWER_BUILD_DIR)/digest)
+	mkdir -p $(dir $(POWER_DIGESTS))
+	{ echo "# SHA-256 of the low-power build's synthesized tile netlist, written by"; \
+	  echo "# make power-netlist-digest (flow/grade_power.mk): synthesis settings"; \
+	  echo "# '$(SYNTH_POWER_ARGS)'$(if $(SYNTH_GATE_ARGS), and '$(SYNTH_GATE_ARGS)'), defines '$(SYNTH_DEFINES)'."; \
+	  echo "$$(sha256sum $(POWER_BUILD_DIR)/digest/smx_tile.v | cut -c1-64)  tile-power"; } > $(POWER_DIGESTS)
+	cat $(POWER_DIGESTS)
+
+# CI OF THE BUILD (R19 of the design review)
+# The build's tile has a netlist of its own, so CI takes it through
+# placement with its equivalence proofs and early sign-off, and runs the
+# build's top configuration early on the top's netlist, release 1.1's.
+.PHONY: ci-layout-power ci-early-top-power
+ci-layout-power: $(POWER_TILE_PORTS_VCD)
+	$(MAKE) --no-print-directory tile $(POWER_GRADE)
+
+ci-early-top-power:
+	signoff run signoff/palmas_smx_power.toml --early $(TOP_NETLIST) --out $(CI_OUT)/early-top-power
 
 # THE BUILD THROUGH PLACEMENT AND TO GDS
 .PHONY: power-place-tile power-place power-tile power-top
@@ -275,3 +313,22 @@ power-view-clock-fault:
 	! python3 scripts/view_clock_compare.py $(CURDIR)/build/handoff/palmas_smx/palmas_smx_ss.lib $(POWER_ARRIVAL)/views_fault.lib \
 	  > $(POWER_ARRIVAL)/views_fault.txt
 	grep -E '^FAIL' $(POWER_ARRIVAL)/views_fault.txt
+
+# THE TILE'S CLOCK INSERTION (release 1.5)
+# The top keeps release 1.1's tree and port budgets, so the build's tile,
+# with a netlist of its own, must keep its mean insertion at SS within
+# 10 ps of release 1.1's routed and recovered tile, both as the stage
+# report gives it (flow/smx_tile/report_stage.tcl). The fault run reads a
+# copy of the build's report without that line and must fail.
+POWER_INSERTION_REFERENCE = $(CURDIR)/build/tile/flow/reports/asap7/smx_tile/leakage/6_final_timing.rpt
+POWER_INSERTION_BUILD = $(POWER_BUILD_DIR)/tile/flow/reports/asap7/smx_tile/leakage/6_final_timing.rpt
+.PHONY: power-tile-insertion power-tile-insertion-fault
+power-tile-insertion:
+	python3 scripts/insertion_compare.py $(POWER_INSERTION_REFERENCE) $(POWER_INSERTION_BUILD)
+
+power-tile-insertion-fault:
+	mkdir -p $(POWER_BUILD_DIR)/insertion
+	grep -v '^slow clock:' $(POWER_INSERTION_BUILD) > $(POWER_BUILD_DIR)/insertion/fault.rpt
+	! python3 scripts/insertion_compare.py $(POWER_INSERTION_REFERENCE) $(POWER_BUILD_DIR)/insertion/fault.rpt \
+	  > $(POWER_BUILD_DIR)/insertion/fault.txt 2>&1
+	grep -E '^FAIL' $(POWER_BUILD_DIR)/insertion/fault.txt

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Compares a synthesized netlist with release 1.1's digest of the same kind.
+# Compares a synthesized netlist with the digest of the same kind in a digest file.
 # Usage: netlist_digest.sh NETLIST KIND DIGESTS
 set -eu
 netlist=$1
@@ -13,8 +13,8 @@ test -n "$expected" || { echo "netlist digest: FAIL, no digest of kind '$kind' i
 
 actual=$(sha256sum "$netlist" | cut -c1-64)
 if [ "$actual" = "$expected" ]; then
-  echo "netlist digest: PASS, $kind netlist equals release 1.1's ($actual)"
+  echo "netlist digest: PASS, $kind netlist equals its digest in $digests ($actual)"
 else
-  echo "netlist digest: FAIL, $kind netlist $netlist is $actual, release 1.1's is $expected"
+  echo "netlist digest: FAIL, $kind netlist $netlist is $actual, $digests holds $expected"
   exit 1
 fi

@@ -28,8 +28,14 @@ export CLOCK_GATE_PATTERN = clockgate$$_*
 # (about 52 ps at TT, against the sign-off's 60 ps), it keeps a buffer.
 export GATE_SLEW_LIMIT = 80
 export GATE_REBUFFER_CELL = BUFx4_ASAP7_75t_R
-export CTS_ARGS = -max_skew 35 -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+# Release 1.5's netlist gates few registers (79 gates), so most of them
+# hang on trees behind the section gates, which came out 13 ps later at SS
+# than release 1.1's routed tile. Buffers up to BUFx12f for the trunk and a
+# BUFx12f at the root bring the routed insertion back to 317.8 ps, against
+# release 1.1's 313.0 ps and the window of 10 ps (runs/power_recovery.rst).
+export CTS_ARGS = -max_skew 35 -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+  BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # REGISTERS BY CLOCK
 # Placement draws each clock's registers together and keeps wires off the
@@ -63,11 +69,10 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/smx_tile_power/pre_cts.tcl
 export BASE_PRE_CTS_TCL = $(TILE_HOOKS)/pre_cts.tcl
 
 # CLOCK GATES IN PAIRS
-# Before the tree, two gates of synthesis's on the same enable, scan enable
-# and clock net whose registers stand within 4 um of each other become one
-# gate of at most 12 registers (flow/scripts/gate_merge.tcl): each gate's
-# clock pin takes as much of the tree's load as four register clock pins.
-# Within 8 um the tile's insertion rose by 46 ps (runs/power_recovery.rst).
-export GATE_MERGE_TCL = $(FLOW_SCRIPTS)/gate_merge.tcl
+# Release 1.4 made two gates of synthesis's on the same enable, scan enable
+# and clock net whose registers stood within 4 um of each other one gate of
+# at most 12 registers (flow/scripts/gate_merge.tcl). Synthesis for power
+# leaves no such pairs (the script stops on that), so the step is left out.
+export GATE_MERGE_TCL =
 export GATE_MERGE_MOST = 12
 export GATE_MERGE_DISTANCE = 4
