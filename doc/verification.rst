@@ -393,11 +393,14 @@ Unit tests of the lane and the tile
 
 ``tests/lane/run.sh``, which ``make ci`` runs first, lints the tile's RTL,
 checks the lane's units bit for bit against vectors of the model
-(``model/lane_vectors.py``, ``tests/lane/make_vectors.py``), and runs five
-stream tests of the whole tile (``tests/lane/tb_tile.sv``: basic, short
-passes with configuration changes, configuration changes, mixed lengths
-with gaps and stalls, and a reset in the middle), each checking every
-probability and statistics word against the model.
+(``model/lane_vectors.py``, ``tests/lane/make_vectors.py``), and runs nine
+stream tests of the whole tile (``tests/lane/tb_tile.sv``). Six of them
+compare every probability and statistics word with the model in order:
+basic, short passes with configuration changes, configuration changes,
+mixed lengths with gaps and stalls, a reset in the middle, and
+``masked_random``. The other three (``masked``, ``masked_stall`` and
+``masked_tail``) replay the tile's inputs cycle by cycle and also check the
+cycle of every word, as described below.
 
 The tile's stream tests read one score for each lane, and their streams
 were written for one lane from the start, while the RTL has two: the bench
@@ -408,6 +411,159 @@ nothing fails. With the streams for two lanes the five tests check 483,
 741, 279, 1,026 and 1,026 words and all pass (a run of
 ``tests/lane/run.sh`` at this change); run on one-lane streams, it printed ``nothing was
 checked`` for all five and failed, as it must.
+
+The script takes these variables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``BUILD``
+     - ``build/lane``
+     - folder for the vectors, the bench models and the logs
+   * - ``RTL_DIR``
+     - ``rtl``
+     - folder of the tile's RTL, for example a copy with a mutant
+   * - ``DEFINES``
+     - none
+     - macros for the lint and both benches (``DEFINES="SMX_POWER"`` passes
+       ``+define+SMX_POWER``)
+   * - ``JOBS``
+     - 4
+     - parallel compile jobs for the bench models
+   * - ``FAULT``
+     - none
+     - ``leak`` counts one masked beat as unmasked in the expected streams of
+       the four masked runs, which must then fail
+
+Masked columns
+~~~~~~~~~~~~~~
+
+The enables of ``SMX_POWER`` hold registers on masked beats. No output
+reads those registers, so a wrong enable can leave ordinary traffic
+unchanged. The masked runs therefore place a masked column (``in_mask``
+high) at every position of a block and in every place of a pass, with and
+without a stall. The plain RTL and the ``SMX_POWER`` build must both pass
+them.
+
+``make_vectors.py --kind masked``, ``masked_stall`` and ``masked_tail``
+write one line per cycle. Each line holds the tile's inputs before the edge
+and the words expected after it. The words come from ``tile_stream`` in the
+model. Their cycles come from the timing of the specification (section
+Pipeline and latency), counted in edges without stall. An edge is without
+stall when ``stall_in`` was low in the cycle before it. The rules are:
+
+* column ``c`` of a block is presented 19 + ``c`` edges after the block's
+  column 15 was taken;
+* the rescale word of a block is presented with its column 0, but the first
+  rescale word of a pass waits for the edge after the previous pass's low
+  sum word;
+* the high and low sum words follow the last column of the pass by 4 and 5
+  edges.
+
+In every cycle the bench compares both valids with the expected ones and
+each word bit for bit. An output register that presents no word must keep
+its value, except at the edge on which a stall starts. In idle cycles
+``in_valid`` is low and the columns, flags and scores are random. Masked
+columns carry scores that show when they leak: infinities, NaN, values
+above, at and below the block's maximum, and random codes. Consecutive
+passes have maxima about 6 apart, so a maximum or a sum carried over a pass
+boundary changes every word of the next pass.
+
+.. list-table:: Masked runs (a run of ``tests/lane/run.sh`` at this change, every word passed)
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Run
+     - Traffic
+     - Words checked
+   * - ``masked``
+     - One masked column at each of the 16 positions, in a one-block pass
+       and in the first, a middle and the last block of a pass, with 0 to
+       2 idle cycles before and after it in the last three. Last blocks masked from every column on
+       (from column 0 the whole block is masked), each followed after 0 to
+       7 idle cycles by a pass whose column 0 is masked. Passes with every
+       column masked, and random masks. No stall.
+     - 6,279 (5,552 beats, 369 masked)
+   * - ``masked_stall``
+     - One masked column at position ``p`` of a block, for every ``p``,
+       and a stall of 1 or 3 cycles that starts ``o`` cycles after the
+       cycle in which the masked beat is first offered. ``o`` runs from -1
+       (the cycle before) to ``56 - p``, past the low sum word of the
+       block. Offsets -1, 0 and 1 are run in all four places of a block in
+       a pass, the others in one place each. No other stall falls in the
+       masked beat's way through the tile.
+     - 138,059 (121,872 beats, 1,904 stalls)
+   * - ``masked_tail``
+     - The same sweep on last blocks masked from column ``p`` on, for every
+       ``p``, each followed by a pass whose column 0 is masked, so the
+       stall also falls before, on and after the pass boundary.
+     - 116,390 (103,456 beats, 1,616 stalls)
+   * - ``masked_random``
+     - The beats of ``masked`` in the ordered bench, with gaps in 30 % of
+       the cycles and stalls of up to 12 cycles starting in 25 % (seed 5).
+     - 6,279
+
+We saw each masked run fail on bad input. ``FAULT=leak`` doctors the
+expected streams. Two mutants were made in copies of the RTL behind
+```ifdef SMX_POWER`` and run with ``RTL_DIR`` and ``DEFINES=SMX_POWER``.
+In mutant A the block sum skips masked beats, so a masked column 0 no
+longer restarts it and the previous block's sum leaks into the row sum.
+Only sum words differ. In mutant B the mask that the block maximum reads
+at ``s12`` comes from a flop on the free-running clock, loaded from
+``s11``. Without stall it is exact. At a stall it takes the next beat's
+mask, so a masked score enters the block maximum or an unmasked one is left
+out. Both copies built without the define passed every run.
+
+.. list-table:: Failed words in runs of ``tests/lane/run.sh`` at this change
+   :header-rows: 1
+
+   * - Input
+     - Five earlier tile runs
+     - ``masked``
+     - ``masked_stall``
+     - ``masked_tail``
+     - ``masked_random``
+   * - ``FAULT=leak``
+     - 0
+     - 6
+     - 18
+     - 4
+     - 6
+   * - Mutant A
+     - 0
+     - 50
+     - 268
+     - 3,318
+     - 50
+   * - Mutant B
+     - 2 (in short)
+     - 0
+     - 904
+     - 1,101
+     - 425
+
+Mutant A shows that the earlier runs never mask column 0. Mutant B shows
+only when a stall meets a masked beat at one stage of its way, which the
+earlier runs did twice by chance. Every run with a fault or a mutant ended
+with a non-zero exit.
+
+With ``JOBS=2`` and an empty ``BUILD`` the whole script took 34.3 s, of
+which the masked vectors took about 9 s and their three replays about 2 s.
+Before the masked runs it took 23.1 s with four compile jobs.
+
+The masked runs leave these unchecked:
+
+* values inside the tile that no later output reads, which is what the
+  enables hold;
+* directed stalls of lengths other than 1 and 3, and a masked beat that
+  meets two stalls on its way (only ``masked_random`` has those);
+* configuration changes and resets, as each masked run keeps one SCALE and
+  CAP and starts from one reset;
+* LANES = 1, the tile's own bench, the top's bench and any netlist, none of
+  which the script runs.
 
 Not covered
 -----------

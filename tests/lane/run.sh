@@ -4,14 +4,25 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/lane}
 here=$root/tests/lane
+rtl_dir=${RTL_DIR:-$root/rtl}
+jobs=${JOBS:-4}
 mkdir -p "$build/vectors"
+
+# DEFINES="SMX_POWER" builds the same RTL with its power enables, which
+# must pass every run unchanged.
+defines=""
+for define in ${DEFINES:-}; do
+  defines="$defines +define+$define"
+done
+echo "rtl: $rtl_dir, defines: ${DEFINES:-none}"
 
 rtl="smx_pkg smx_arith_pkg smx_lane_pkg smx_shift_round smx_clock_gate smx_scale_convert smx_reciprocal
      smx_tanh smx_cap_round smx_block_store smx_exp_fp8 smx_rescale smx_fp32_pack smx_row_sum smx_lane
      smx_tile_control smx_tile"
 files=""
 for unit in $rtl; do
-  files="$files $root/rtl/$unit.sv"
+  [ -f "$rtl_dir/$unit.sv" ] || { echo "no $rtl_dir/$unit.sv"; exit 1; }
+  files="$files $rtl_dir/$unit.sv"
 done
 
 passed=0
@@ -36,7 +47,7 @@ tally() {
 }
 
 # LINT
-if verilator --lint-only -Wall "$here/lint.vlt" $files "$here/icg_model.sv" --top-module smx_tile > "$build/lint.log" 2>&1; then
+if verilator --lint-only -Wall $defines "$here/lint.vlt" $files "$here/icg_model.sv" --top-module smx_tile > "$build/lint.log" 2>&1; then
   echo "lint: clean"
 else
   echo "lint: warnings, see $build/lint.log"
@@ -45,8 +56,8 @@ fi
 
 # VECTORS
 # The tile's streams carry one score a lane, as many lanes as the RTL has.
-lanes=$(sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' "$root/rtl/smx_pkg.sv")
-[ -n "$lanes" ] || { echo "cannot read LANES from rtl/smx_pkg.sv"; exit 1; }
+lanes=$(sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' "$rtl_dir/smx_pkg.sv")
+[ -n "$lanes" ] || { echo "cannot read LANES from $rtl_dir/smx_pkg.sv"; exit 1; }
 python3 "$root/model/lane_vectors.py" --kind lane --count 3000 --out "$build/vectors/lane.txt" > /dev/null
 python3 "$root/model/lane_vectors.py" --kind exp --count 3000 --out "$build/vectors/exp.txt" > /dev/null
 python3 "$root/model/lane_vectors.py" --kind rescale --count 3000 --out "$build/vectors/rescale.txt" > /dev/null
@@ -60,10 +71,23 @@ python3 "$here/make_vectors.py" --kind tile --lanes "$lanes" --seed 21 --change-
 python3 "$here/make_vectors.py" --kind tile --lanes "$lanes" --seed 3 \
   --key-lens 33,1,64,130,17,2,16,100,40,1,15,32,31,17,1,64,33,16,2,130 --out "$build/vectors/mixed" > /dev/null
 
+# FAULT=leak counts one masked beat as unmasked in the expected masked
+# streams, so every masked run must fail.
+leak=""
+case ${FAULT:-} in
+  "") ;;
+  leak) leak="--leak 100" ;;
+  *) echo "unknown FAULT=$FAULT"; exit 1 ;;
+esac
+for kind in masked masked_stall masked_tail; do
+  python3 "$here/make_vectors.py" --kind $kind --lanes "$lanes" $leak --out "$build/vectors/$kind" > "$build/vectors/$kind.log" \
+    || { echo "$kind vectors failed"; exit 1; }
+done
+
 # BUILD
-verilator --binary --timing --assert -Wno-fatal -Wno-WIDTH -j 4 -Mdir "$build/units" --top-module tb_lane_units \
+verilator --binary --timing --assert -Wno-fatal -Wno-WIDTH -j "$jobs" $defines -Mdir "$build/units" --top-module tb_lane_units \
   $files "$here/tb_lane_units.sv" > "$build/units.log" 2>&1 || { echo "unit bench build failed"; exit 1; }
-verilator --binary --timing --assert -Wno-fatal -Wno-WIDTH -j 4 -Mdir "$build/tile" --top-module tb_tile \
+verilator --binary --timing --assert -Wno-fatal -Wno-WIDTH -j "$jobs" $defines -Mdir "$build/tile" --top-module tb_tile \
   $files "$here/icg_model.sv" "$here/tb_tile.sv" > "$build/tile.log" 2>&1 || { echo "tile bench build failed"; exit 1; }
 
 # LANE UNITS
@@ -88,6 +112,12 @@ run_tile short +stream="$build/vectors/short" +gap=20 +stall=15 +seed=4
 run_tile config +stream="$build/vectors/config"
 run_tile mixed +stream="$build/vectors/mixed" +gap=50 +stall=30 +seed=9
 run_tile reset +stream="$build/vectors/mixed" +gap=5 +stall=5 +seed=2 +reset_after=100
+
+# MASKED COLUMNS
+run_tile masked +replay="$build/vectors/masked_replay.txt"
+run_tile masked_stall +replay="$build/vectors/masked_stall_replay.txt"
+run_tile masked_tail +replay="$build/vectors/masked_tail_replay.txt"
+run_tile masked_random +stream="$build/vectors/masked" +gap=30 +stall=25 +seed=5
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -250,8 +250,158 @@ module tb_tile;
     stall_run = 0;
   endtask
 
+  // CYCLE REPLAY
+  // Every cycle's inputs and the words expected in the cycle after its edge,
+  // from the generator's own account of the stall and of the tile's timing.
+  typedef struct packed {
+    logic                stall;
+    logic                valid;
+    logic [3:0]          column;
+    logic                mask;
+    logic                first;
+    logic                last;
+    logic [15:0]         scale;
+    logic [15:0]         cap;
+    logic [32*LANES-1:0] score;
+  } replay_in_t;
+
+  typedef struct packed {
+    logic                prob_valid;
+    logic                prob_first;
+    logic                prob_last;
+    logic [8*LANES-1:0]  prob;
+    logic                stat_valid;
+    logic [1:0]          stat_kind;
+    logic [16*LANES-1:0] stat;
+  } replay_out_t;
+
+  replay_in_t  replay_in [];
+  replay_out_t replay_out [];
+  int          replay_stall_cycles = 0;
+  int          replay_matched = 0;
+
+  task automatic read_replay(input string path);
+    int handle;
+    int lanes;
+    int cycles;
+    logic [31:0] word [8 + 5 + 3*LANES];
+    handle = $fopen(path, "r");
+    if (handle == 0) $fatal(1, "cannot open %s", path);
+    if ($fscanf(handle, "%d %d", lanes, cycles) != 2) $fatal(1, "%s: no header", path);
+    if (lanes != LANES) $fatal(1, "%s is written for %0d lanes, the RTL has %0d", path, lanes, LANES);
+    replay_in = new[cycles];
+    replay_out = new[cycles];
+    for (int index = 0; index < cycles; index++) begin
+      for (int field = 0; field < 8 + 5 + 3*LANES; field++) begin
+        if ($fscanf(handle, "%h", word[field]) != 1) $fatal(1, "%s: cycle %0d is short", path, index);
+      end
+      replay_in[index].stall = word[0][0];
+      replay_in[index].valid = word[1][0];
+      replay_in[index].column = word[2][3:0];
+      replay_in[index].mask = word[3][0];
+      replay_in[index].first = word[4][0];
+      replay_in[index].last = word[5][0];
+      replay_in[index].scale = word[6][15:0];
+      replay_in[index].cap = word[7][15:0];
+      for (int lane = 0; lane < LANES; lane++) replay_in[index].score[32*lane +: 32] = word[8 + lane];
+      replay_out[index].prob_valid = word[8 + LANES][0];
+      replay_out[index].prob_first = word[9 + LANES][0];
+      replay_out[index].prob_last = word[10 + LANES][0];
+      for (int lane = 0; lane < LANES; lane++) replay_out[index].prob[8*lane +: 8] = word[11 + LANES + lane][7:0];
+      replay_out[index].stat_valid = word[11 + 2*LANES][0];
+      replay_out[index].stat_kind = word[12 + 2*LANES][1:0];
+      for (int lane = 0; lane < LANES; lane++) replay_out[index].stat[16*lane +: 16] = word[13 + 2*LANES + lane][15:0];
+      replay_stall_cycles += int'(replay_in[index].stall);
+    end
+    $fclose(handle);
+  endtask
+
+  // Inputs of cycle index go in before its edge; the outputs after the edge
+  // are checked at the next falling edge. An output register may load
+  // without a word only at the edge on which a stall starts.
+  task automatic run_replay();
+    logic [2+8*LANES-1:0]  prob_before;
+    logic [2+16*LANES-1:0] stat_before;
+    logic                  stall_start;
+    replay_out_t           expected;
+    @(negedge clk);
+    prob_before = {out_prob_first, out_prob_last, out_prob};
+    stat_before = {out_stat_kind, out_stat};
+    for (int index = 0; index <= replay_in.size(); index++) begin
+      if (index > 0) begin
+        expected = replay_out[index - 1];
+        stall_start = replay_in[index - 1].stall && (index < 2 || !replay_in[index - 2].stall);
+        if (expected.prob_valid) begin
+          checks++;
+          if (out_prob_valid !== 1'b1) begin
+            fail($sformatf("replay cycle %0d: no probability beat, expected %b%b %h", index - 1, expected.prob_first,
+                           expected.prob_last, expected.prob));
+          end else if ({out_prob_first, out_prob_last, out_prob} !== {expected.prob_first, expected.prob_last, expected.prob}) begin
+            fail($sformatf("replay cycle %0d: probability beat %b%b %h, expected %b%b %h", index - 1, out_prob_first,
+                           out_prob_last, out_prob, expected.prob_first, expected.prob_last, expected.prob));
+          end else begin
+            replay_matched++;
+          end
+        end else if (out_prob_valid !== 1'b0) begin
+          fail($sformatf("replay cycle %0d: unexpected probability beat %h", index - 1, out_prob));
+        end else if (!stall_start && {out_prob_first, out_prob_last, out_prob} !== prob_before) begin
+          fail($sformatf("replay cycle %0d: probability output changed without a beat", index - 1));
+        end
+        if (expected.stat_valid) begin
+          checks++;
+          if (out_stat_valid !== 1'b1) begin
+            fail($sformatf("replay cycle %0d: no statistics word, expected kind %0d %h", index - 1, expected.stat_kind,
+                           expected.stat));
+          end else if ({out_stat_kind, out_stat} !== {expected.stat_kind, expected.stat}) begin
+            fail($sformatf("replay cycle %0d: statistics word kind %0d %h, expected kind %0d %h", index - 1, out_stat_kind,
+                           out_stat, expected.stat_kind, expected.stat));
+          end else begin
+            replay_matched++;
+          end
+        end else if (out_stat_valid !== 1'b0) begin
+          fail($sformatf("replay cycle %0d: unexpected statistics word kind %0d %h", index - 1, out_stat_kind, out_stat));
+        end else if (!stall_start && {out_stat_kind, out_stat} !== stat_before) begin
+          fail($sformatf("replay cycle %0d: statistics output changed without a word", index - 1));
+        end
+        prob_before = {out_prob_first, out_prob_last, out_prob};
+        stat_before = {out_stat_kind, out_stat};
+        prob_seen += int'(expected.prob_valid);
+        stat_seen += int'(expected.stat_valid);
+      end
+      if (index < replay_in.size()) begin
+        stall_in = replay_in[index].stall;
+        in_valid = replay_in[index].valid;
+        in_column = replay_in[index].column;
+        in_mask = replay_in[index].mask;
+        in_first_block = replay_in[index].first;
+        in_last_block = replay_in[index].last;
+        cfg_scale = replay_in[index].scale;
+        cfg_cap = replay_in[index].cap;
+        in_score = replay_in[index].score;
+        @(negedge clk);
+      end
+    end
+    stall_in = 1'b0;
+    in_valid = 1'b0;
+  endtask
+
   initial begin
     string prefix;
+    string replay_path;
+    if ($value$plusargs("replay=%s", replay_path)) begin
+      read_replay(replay_path);
+      repeat (4) @(negedge clk);
+      rst_in = 1'b0;
+      repeat (2) @(negedge clk);
+      run_replay();
+      repeat (4) @(negedge clk);
+      if (u_tile.u_control.gate_fill_enable || u_tile.u_control.gate_drain_enable || u_tile.u_control.gate_stat_enable
+          || u_tile.u_control.gate_store_enable != 2'b00) fail("a section clock gate is open after the run");
+      $display("tile: %0d cycles replayed, %0d with stall, %0d prob beats, %0d statistics words", replay_in.size(),
+               replay_stall_cycles, prob_seen, stat_seen);
+      $display("%0d passed, %0d failed", replay_matched, failures);
+      $finish;
+    end
     if (!$value$plusargs("stream=%s", prefix)) $fatal(1, "no +stream");
     void'($value$plusargs("gap=%d", gap_percent));
     void'($value$plusargs("stall=%d", stall_percent));
