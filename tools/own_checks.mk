@@ -178,7 +178,7 @@ OWN_UTILIZATION_LINES = '^(pass|FAIL|Moved|Utilization)'
 
 utilization:
 	mkdir -p $(OWN_BUILD)
-	$(call own_utilization,tile,,$(OWN_TILE_DB),) || { grep -E $(OWN_UTILIZATION_LINES) $(OWN_BUILD)/utilization_tile.log; exit 1; }
+	$(call own_utilization,tile,,$(OWN_TILE_DB),FROZEN_OUTLINE="$(FROZEN_OUTLINE)") || { grep -E $(OWN_UTILIZATION_LINES) $(OWN_BUILD)/utilization_tile.log; exit 1; }
 	grep -E $(OWN_UTILIZATION_LINES) $(OWN_BUILD)/utilization_tile.log
 	$(call own_utilization,top,,$(OWN_TOP_DB),) || { grep -E $(OWN_UTILIZATION_LINES) $(OWN_BUILD)/utilization_top.log; exit 1; }
 	grep -E $(OWN_UTILIZATION_LINES) $(OWN_BUILD)/utilization_top.log
