@@ -206,7 +206,10 @@ tile-picture-final: $(STAMPS)/finish.done
 
 # FLOORPLAN CHECK
 # check-floorplan-tile-fault moves one pin in memory and must fail.
-CHECK_SETTINGS = DATABASE=$(RESULTS)/3_place.odb CONFIG=$(TILE_BASE_CONFIG) PACKAGE=$(RTL_DIR)/smx_pkg.sv
+CHECK_SETTINGS = DATABASE=$(RESULTS)/3_place.odb CONFIG=$(TILE_BASE_CONFIG) PACKAGE=$(RTL_DIR)/smx_pkg.sv \
+  FROZEN_OUTLINE="$(FROZEN_OUTLINE)"
+# A drop-in build names the released outline that it keeps (flow/grade_power.mk).
+FROZEN_OUTLINE ?=
 
 check-floorplan-tile: $(STAMPS)/place.done
 	$(call pnr_script,scripts/check_floorplan.tcl,$(TILE_BUILD)/check_floorplan.log,$(CHECK_SETTINGS)) \
@@ -366,7 +369,9 @@ SIGNOFF_STEPS_POWER = \
   "power reset simulation:$(MAKE) --no-print-directory power-reset" \
   "power own checks:$(MAKE) --no-print-directory power-own-checks" \
   "power review rows:$(MAKE) --no-print-directory -k power-clock-arrival-fault power-breakdown-fault power-congestion \
-    power-congestion-fault power-correlation power-correlation-fault" \
+    power-congestion-fault power-correlation power-correlation-fault power-tile-insertion power-tile-insertion-fault" \
+  "power reach:$(MAKE) --no-print-directory -k power-reach-activity-fault power-slack-bands power-slack-bands-fault \
+    power-spine-buffers power-spine-buffers-fault" \
   "power hand-off:$(MAKE) --no-print-directory power-handoff power-view-clock power-view-clock-fault"
 
 # The 1100 grade's steps come first, since both other builds read its

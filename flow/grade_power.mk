@@ -18,11 +18,13 @@ POWER_BUILD_DIR ?= $(CURDIR)/build/power
 POWER_SYNTH_ARGS ?= -goal power -effort high
 POWER_GATE_ARGS ?=
 POWER_DIGESTS ?= $(CURDIR)/release/1.5/netlists.sha256
+# The tile keeps release 1.1's outline, which the floorplan checks hold it to.
+POWER_TILE_OUTLINE = $(shell sed -n 's/^export TILE_OUTLINE = //p' flow/smx_tile_power/config.mk)
 
 # power_settings(build folder)
 power_settings = TILE_BUILD=$(1)/tile TOP_BUILD=$(1)/top-flow \
   SYNTH_ACTIVITY=$(1)/tile/tile_ports.vcd SYNTH_POWER_ARGS="$(POWER_SYNTH_ARGS)" SYNTH_GATE_ARGS="$(POWER_GATE_ARGS)" \
-  TILE_DIGESTS=$(POWER_DIGESTS) TILE_DIGEST_KIND=tile-power \
+  TILE_DIGESTS=$(POWER_DIGESTS) TILE_DIGEST_KIND=tile-power FROZEN_OUTLINE="$(POWER_TILE_OUTLINE)" \
   TILE_CONFIG=flow/smx_tile_power/config.mk TOP_CONFIG=$(CURDIR)/flow/palmas_smx_power/config.mk \
   TILE_RESULTS=$(1)/tile/flow/results/asap7/smx_tile/base \
   TILE_PIN_INPUTS="$(CURDIR)/release/1.1/smx_tile.lef $(CURDIR)/flow/scripts/pins_from_lef.tcl" \

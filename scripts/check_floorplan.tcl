@@ -102,9 +102,21 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
-check {$utilization >= $target_utilization - 2 && $utilization <= $target_utilization + $utilization_growth} \
-  [format "cell utilization %.1f%% of the core, between %d%% and %d%%" $utilization \
-    [expr {$target_utilization - 2}] [expr {$target_utilization + $utilization_growth}]]
+# A drop-in build keeps a released outline (FROZEN_OUTLINE, width and
+# height in um), which the start's 58% fixed at RTL freeze. Its own netlist
+# may fill less of it, so it is held to that outline and to the ceiling.
+if {[info exists ::env(FROZEN_OUTLINE)] && $::env(FROZEN_OUTLINE) ne ""} {
+  lassign $::env(FROZEN_OUTLINE) frozen_width frozen_height
+  check {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001} \
+    [format "die %.3f x %.3f um is the frozen outline %.3f x %.3f um" $width $height $frozen_width $frozen_height]
+  check {$utilization <= $target_utilization + $utilization_growth} \
+    [format "cell utilization %.1f%% of the core in the frozen outline, at most %d%%" $utilization \
+      [expr {$target_utilization + $utilization_growth}]]
+} else {
+  check {$utilization >= $target_utilization - 2 && $utilization <= $target_utilization + $utilization_growth} \
+    [format "cell utilization %.1f%% of the core, between %d%% and %d%%" $utilization \
+      [expr {$target_utilization - 2}] [expr {$target_utilization + $utilization_growth}]]
+}
 
 # KEEP-OUTS
 check {$outside == 0} "$outside cells in the die margin outside the core"

@@ -91,9 +91,22 @@ if {$level eq "tile"} {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set cell_area [logic_area]
   set utilization [expr {100 * $cell_area / $core_area}]
-  check {[within $utilization $tile_utilization $utilization_below $utilization_growth]} \
-    [format "tile utilization %.1f%% (%.1f of %.1f um2 of core), target %.0f%% from -%.0f to +%.0f points" \
-      $utilization $cell_area $core_area $tile_utilization $utilization_below $utilization_growth]
+  # A drop-in tile in a released outline (FROZEN_OUTLINE) is held to the
+  # ceiling only, as in scripts/check_floorplan.tcl.
+  if {[info exists ::env(FROZEN_OUTLINE)] && $::env(FROZEN_OUTLINE) ne ""} {
+    lassign $::env(FROZEN_OUTLINE) frozen_width frozen_height
+    set die [$block getDieArea]
+    check {abs([um [$die dx]] - $frozen_width) < $size_tolerance && abs([um [$die dy]] - $frozen_height) < $size_tolerance} \
+      [format "tile die %.3f x %.3f um is the frozen outline %.3f x %.3f um" [um [$die dx]] [um [$die dy]] \
+        $frozen_width $frozen_height]
+    check {$utilization <= $tile_utilization + $utilization_growth} \
+      [format "tile utilization %.1f%% (%.1f of %.1f um2 of core) in the frozen outline, at most %.0f%%" \
+        $utilization $cell_area $core_area [expr {$tile_utilization + $utilization_growth}]]
+  } else {
+    check {[within $utilization $tile_utilization $utilization_below $utilization_growth]} \
+      [format "tile utilization %.1f%% (%.1f of %.1f um2 of core), target %.0f%% from -%.0f to +%.0f points" \
+        $utilization $cell_area $core_area $tile_utilization $utilization_below $utilization_growth]
+  }
   lappend figures [format "tile %.1f%%" $utilization]
 }
 
