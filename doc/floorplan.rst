@@ -247,6 +247,193 @@ chain, and the 185 ``pclk`` flops form chain 32. The clock tree is
 described in ``runs/clock_tree.rst``, and the routed top of the release in
 ``runs/release_1_0.rst``.
 
+Repeaters on the long nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The low-power build's top places repeaters on its long nets by a rule
+before the global route (``flow/palmas_smx_power/repeaters.tcl``), where
+release 1.1's layout left them to the placement's repair and the global
+route's repair. The nets are found by their pins. They are the nets from
+the spine into the tiles' ``in_score`` and ``stall_in`` pins, traced back
+through buffers to the first other driver (the west stage's score outputs,
+the stall register's inverter), and the nets from every tile output to
+the east stage. Their old buffers are taken out and the rule's repeaters
+put in. A tree with more than four loads in the spine is a fan-out tree
+and keeps its buffers, which leaves alone tile 7's valid flags, whose
+nets reach 44 and 87 clock-gate enables of the east stage.
+
+We derive the rule from the technology's wire RC and the buffers' Liberty
+tables at SS. The buses run east on M4 and M6, with M2 in the channels,
+and drop to the tiles' M5 pins. In release 1.4's routed low-power top the
+score nets into the tiles lay 35% on M4, 30% on M6, 13% on M2 and 22% on
+M3, M5 and M7, so we take M4 and M6 in equal parts.
+
+.. list-table:: Wire RC (``$FLOW_HOME/platforms/asap7/setRC.tcl``; pitch from the technology LEF)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch (um)
+     - r (ohm/um)
+     - c (fF/um)
+     - Optimum spacing (um)
+     - Optimum size (x BUFx2)
+   * - M2
+     - horizontal
+     - 0.036
+     - 46.2
+     - 0.185
+     - 84
+     - 4.7
+   * - M4
+     - horizontal
+     - 0.048
+     - 20.3
+     - 0.189
+     - 126
+     - 7.2
+   * - M5
+     - vertical
+     - 0.048
+     - 19.3
+     - 0.172
+     - 135
+     - 7.0
+   * - M6
+     - horizontal
+     - 0.064
+     - 11.9
+     - 0.176
+     - 170
+     - 9.1
+   * - M4 and M6, equal parts
+     - \-
+     - \-
+     - 16.1
+     - 0.183
+     - 144
+     - 8.0
+
+The optimum is the classic one for a repeated RC line. With a unit
+repeater of output resistance R, input capacitance C and intrinsic delay
+d, the delay per length is least at a spacing of sqrt(2 (d + RC) / (rc))
+and a size of sqrt(Rc / (rC)) units. The unit is ``BUFx2_ASAP7_75t_R`` at
+SS, with R = 2.83 kohm and d = 28.9 ps (the delay table's slope and
+intercept over load at 20 ps input slew) and C = 0.506 fF.
+
+* Spacing. The 144 um of the M4 and M6 mix rounds to three tile columns
+  (3 x 49.248 = 147.744 um, ``REPEATER_SPACING``), so that repeaters of
+  neighbouring bits stand at the same columns. A repeater is placed where
+  the wire has run that far, evenly over the net's length, and never
+  further apart.
+* Size. The optimum size is about a ``BUFx16f``, but near the optimum the
+  delay changes little with size while the repeater's power grows with
+  it. We take the smallest cell that meets the wire's share of the port
+  budget at 1.2 times the wire's capacitance, which is the sign-off's
+  highest reading on such nets (``runs/grade_1250_correlation.rst``). The
+  share is the input budget of 500 ps less the 75 ps of clock to output and
+  the 21 ps of derate (section `Port budgets`_), 404 ps over the die's
+  391.8 um, or 1.03 ps/um.
+
+.. list-table:: Repeaters every 147.744 um at SS (Liberty tables, the stage's own output slew fed back, Elmore delay on the wire; energy at TT)
+   :header-rows: 1
+
+   * - Cell (RVT)
+     - R (kohm)
+     - C (fF)
+     - Delay (ps/um)
+     - Delay at 1.2 c (ps/um)
+     - Slew at 1.2 c (ps)
+     - Repeater energy (fJ/um)
+   * - ``BUFx2``
+     - 2.83
+     - 0.506
+     - 1.20
+     - 1.38
+     - 223
+     - 0.0026
+   * - ``BUFx3``
+     - 1.90
+     - 0.588
+     - 0.96
+     - 1.10
+     - 165
+     - 0.0036
+   * - ``BUFx4``
+     - 1.43
+     - 0.511
+     - 0.99
+     - 1.12
+     - 142
+     - 0.0040
+   * - ``BUFx4f``
+     - 1.42
+     - 0.949
+     - 0.85
+     - 0.98
+     - 141
+     - 0.0050
+   * - ``BUFx5``
+     - 1.15
+     - 0.588
+     - 0.87
+     - 0.98
+     - 127
+     - 0.0050
+   * - ``BUFx6f``
+     - 0.96
+     - 1.119
+     - 0.74
+     - 0.84
+     - 118
+     - 0.0068
+   * - ``BUFx12f``
+     - 0.49
+     - 2.176
+     - 0.66
+     - 0.74
+     - 107
+     - 0.0131
+
+``BUFx4f`` is the least energy under 1.03 ps/um (``REPEATER_CELL``), and
+its slew stays well inside the library's 320 ps less the repair's 19%. The
+wire itself switches 0.045 fJ/um, so the repeaters add about a tenth to
+it and the choice of cell moves little of the nets' power.
+
+The driver of each net must carry the first segment like a repeater.
+Where it is an inverter or buffer, it becomes the weakest cell of its
+family and flavour whose drive resistance (slow corner) is no higher than
+the repeater's, so the synthesized ``INVx1`` to ``INVx3`` after the west
+stage's score registers become ``INVx4``. Where it is a register or a tile
+pin, its first segment is shortened by the ratio of the two drive
+resistances, which gives 62 to 77 um from a tile output. A driver with
+loads on both sides shares that length between them.
+
+In the trial of this rule (``runs/power_recovery.rst``, section Repeaters
+on the spine's long nets) the script took 1,494 placement buffers off
+1,797 nets, put in 725 repeaters and resized 1,025 drivers. The
+repeaters are named ``wire``, and the power breakdown counts them with the
+slew and load repair. Legalizing them moved the mean clock arrival at the
+registers on the placement's estimate by less than 0.01 ps, and one
+register's by 1.4 ps at most. The tree is release 1.1's, but its routes
+are not: in the routed trial the port registers' mean arrival at SS came
+16.5 ps earlier than on release 1.4's routed top (561.2 against 577.7 ps),
+which is still within 10 ps of release 1.1's 570.0 ps (R15).
+
+The setup that the routed repair keeps in hand (``ROUTED_SETUP_MARGIN``)
+covers the sign-off's lower reading of the paths that the repair leaves
+near zero. The figures below come from timing runs at SS recorded with
+the trial. Read at 1.2 times their capacitance all at once, every net of
+more than 8 fF that a cell drives would take up to 35.7 ps from release
+1.4's routed low-power top (on ``u_east.prob_taken``). That is a bound far
+above what the extraction does, since only about a tenth of those nets read
+more at sign-off and the median reads 0.957. With the sign-off's own
+extraction of release 1.4's recovered top, the largest loss among the 263
+endpoints with less than 50 ps of slack is 6.5 ps (``u_east.prob_taken``,
+18.4 ps in the flow, 11.8 ps at sign-off), and the tiles' ``in_valid`` and
+``stall_in`` of the far columns lose up to 6.3 and 4.8 ps. The margin is
+therefore 7 ps, in place of the 10 ps before.
+
 Tile
 ----
 

@@ -26,7 +26,7 @@ export PIN_LEF = $(PROJECT_ROOT)/release/1.1/palmas_smx.lef
 #   sign-off extractor's higher reading of the long bus nets (up to 19%,
 #   runs/grade_1250_correlation.rst).
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/palmas_smx_power/pre_grt.tcl
-export BASE_PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
+export BASE_PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/palmas_smx_power/repeaters.tcl
 export GATE_BUFFERS_TCL = $(PROJECT_ROOT)/flow/scripts/gate_buffers.tcl
 export POWER_PARTS_TCL = $(PROJECT_ROOT)/tools/power_parts.tcl
 export CLOCK_GATE_PATTERN = clockgate$$_*
@@ -41,14 +41,32 @@ export ROOT_DELAY_CORNER = slow
 export SLEW_MARGIN = 19
 export CAP_MARGIN = 19
 
+# REPEATERS ON THE LONG NETS (flow/palmas_smx_power/repeaters.tcl)
+# Before the 1100 grade's own steps, the nets from the spine into the tiles'
+# score and stall pins and from every tile output lose the placement's
+# buffers and get repeaters by the rule of the floorplan note (section
+# Repeaters on the long nets): BUFx4f every three tile columns at most, and
+# drivers that are inverters or buffers sized to the repeater's drive.
+# Tile 7's valid flags reach dozens of the east stage's clock gates, so a
+# net with more than REPEATER_MAX_SPINE_LOADS loads in the spine counts as
+# a fan-out tree and keeps its buffers.
+export REPEATER_NEXT_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
+export REPEATER_CELL = BUFx4f_ASAP7_75t_R
+export REPEATER_SPACING = 147.744
+export REPEATER_TILE_INPUTS = in_score* stall_in
+export REPEATER_TILE_OUTPUTS = out_*
+export REPEATER_MAX_SPINE_LOADS = 4
+
 
 # AFTER DETAILED ROUTING (flow/palmas_smx_power/post_drt.tcl)
 # Hold is repaired on the extracted wires to 8 ps in hand, which covers the
 # sign-off's lower reading of the shortest input paths (3.5 ps on the
-# build's first routed top), and setup to 10 ps (score inputs read up to
-# 9 ps less there than in the flow).
+# build's first routed top), and setup to 7 ps: on release 1.4's recovered
+# top the sign-off's extraction took at most 6.5 ps from an endpoint with
+# less than 50 ps of slack (the floorplan note, section Repeaters on the
+# long nets).
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/palmas_smx_power/post_drt.tcl
 export BASE_POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_eco.tcl
 export ROUTED_HOLD_TCL = $(PROJECT_ROOT)/tools/routed_hold.tcl
 export ROUTED_HOLD_MARGIN = 8
-export ROUTED_SETUP_MARGIN = 10
+export ROUTED_SETUP_MARGIN = 7
