@@ -51,8 +51,11 @@ config_part = $(shell { sed '/^\# $(1)$$/,$$d' $(TILE_BASE_CONFIG); \
 # Whenever the 1100 grade is synthesized, its netlist must equal release
 # 1.1's byte for byte, so that a change made for another grade cannot
 # reach the released logic. release_digest(netlist, kind)
+# SMX_POWER changes the tile's RTL alone, so a top synthesized with it on
+# the 1100 grade's tile views must still give release 1.1's netlist.
 RELEASE_1_1_DIGESTS = $(CURDIR)/release/1.1/netlists.sha256
-release_digest = $(if $(SYNTH_DEFINES),echo "netlist digest: a build with $(SYNTH_DEFINES) is not the 1100 grade; not compared",\
+DIGEST_NEUTRAL_DEFINES = SMX_POWER
+release_digest = $(if $(filter-out $(DIGEST_NEUTRAL_DEFINES),$(SYNTH_DEFINES)),echo "netlist digest: a build with $(SYNTH_DEFINES) is not the 1100 grade; not compared",\
   $(CURDIR)/scripts/netlist_digest.sh $(1) $(2) $(RELEASE_1_1_DIGESTS))
 # A build with a netlist of its own names its digest file and kind, which
 # hold whatever its define (the low-power build, flow/grade_power.mk).
@@ -279,6 +282,7 @@ ci-model:
 
 ci-lane:
 	tests/lane/run.sh
+	DEFINES=SMX_POWER BUILD=build/lane-power tests/lane/run.sh
 
 ci-bench:
 	tools/bench.sh

@@ -30,6 +30,9 @@
   "rtl/smx_shift_round.sv"
  ],
  "inc": [],
+ "defines": [
+  "SMX_POWER"
+ ],
  "clocks": [
   {
    "port": "clk",
@@ -62,6 +65,9 @@
   "inc": [],
   "data": [
    "tests/cases"
+  ],
+  "defines": [
+   "SMX_POWER"
   ],
   "plusargs": [
    "+test=workload",

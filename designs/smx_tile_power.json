@@ -20,6 +20,9 @@
   "rtl/smx_shift_round.sv"
  ],
  "inc": [],
+ "defines": [
+  "SMX_POWER"
+ ],
  "clocks": [
   {
    "port": "clk",
@@ -40,6 +43,9 @@
   "inc": [],
   "data": [
    "tests/cases/tile"
+  ],
+  "defines": [
+   "SMX_POWER"
   ],
   "plusargs": [
    "+test=workload",

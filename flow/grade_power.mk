@@ -1,7 +1,8 @@
-# THE LOW-POWER BUILD OF THE 1100 GRADE (release 1.4)
+# THE LOW-POWER BUILD OF THE 1100 GRADE (releases 1.4 and 1.5)
 # The same make targets as the 1100 grade, in build folders of the build's
-# own: the 1100 grade's RTL (no define, so synthesis must give release
-# 1.1's netlists, which the digests check), SDCs and threshold voltages,
+# own: the 1100 grade's RTL with SMX_POWER (enables that hold registers on
+# masked beats in the tile; the top's netlist must stay release 1.1's,
+# which its digest checks), SDCs and threshold voltages,
 # with the flow configs of flow/smx_tile_power and flow/palmas_smx_power.
 # The top is synthesized on the 1100 grade's views of its routed tile, and
 # keeps that grade's placement and clock tree (make signoff lays the 1100
@@ -23,7 +24,7 @@ POWER_TILE_OUTLINE = $(shell sed -n 's/^export TILE_OUTLINE = //p' flow/smx_tile
 
 # power_settings(build folder)
 power_settings = TILE_BUILD=$(1)/tile TOP_BUILD=$(1)/top-flow \
-  SYNTH_ACTIVITY=$(1)/tile/tile_ports.vcd SYNTH_POWER_ARGS="$(POWER_SYNTH_ARGS)" SYNTH_GATE_ARGS="$(POWER_GATE_ARGS)" \
+  SYNTH_DEFINES=SMX_POWER SYNTH_ACTIVITY=$(1)/tile/tile_ports.vcd SYNTH_POWER_ARGS="$(POWER_SYNTH_ARGS)" SYNTH_GATE_ARGS="$(POWER_GATE_ARGS)" \
   TILE_DIGESTS=$(POWER_DIGESTS) TILE_DIGEST_KIND=tile-power FROZEN_OUTLINE="$(POWER_TILE_OUTLINE)" \
   TILE_CONFIG=flow/smx_tile_power/config.mk TOP_CONFIG=$(CURDIR)/flow/palmas_smx_power/config.mk \
   TILE_RESULTS=$(1)/tile/flow/results/asap7/smx_tile/base \

@@ -16,6 +16,9 @@ module smx_block_store
   input  logic                              s14_valid,
   input  logic [3:0]                        s14_column,
   input  logic                              s14_half,
+`ifdef SMX_POWER
+  input  logic                              s14_masked,
+`endif
   output logic [RESCALE_DISTANCE_WIDTH-1:0] s14_delta,
   output logic [DISTANCE_WIDTH-1:0]         s15_distance
 );
@@ -58,6 +61,20 @@ module smx_block_store
   // One subtraction gives both the new maximum and m' - m for the rescale factor.
   assign rise = s13_block_max - s14_max;
 
+`ifdef SMX_POWER
+  // The first block of a pass leaves r = 0 whatever the difference, so the
+  // difference holds and the rescale stages below stay still.
+  always_ff @(posedge clk_drain) begin
+    if (swap) begin
+      if (swap_first || rise > 0) begin
+        s14_max <= s13_block_max;
+      end
+      if (!swap_first) begin
+        s14_delta <= rise > 0 ? rise[RESCALE_DISTANCE_WIDTH-1:0] : '0;
+      end
+    end
+  end
+`else
   always_ff @(posedge clk_drain) begin
     if (swap) begin
       if (swap_first || rise > 0) begin
@@ -66,11 +83,27 @@ module smx_block_store
       s14_delta <= rise > 0 ? rise[RESCALE_DISTANCE_WIDTH-1:0] : '0;
     end
   end
+`endif
 
   // READ AND DIFFERENCE
   assign entry = s14_half ? store_half1[s14_column] : store_half0[s14_column];
   assign distance = s14_max - entry;
 
+`ifdef SMX_POWER
+  // A masked column leaves p = 0 from its mask alone, so the difference
+  // holds and the exp stages below stay still.
+  always_ff @(posedge clk_drain) begin
+    if (s14_valid) begin
+      if (!s14_masked) begin
+        if (distance > $signed((CAPPED_WIDTH+1)'(DISTANCE_LIMIT))) begin
+          s15_distance <= DISTANCE_WIDTH'(DISTANCE_LIMIT);
+        end else begin
+          s15_distance <= distance[DISTANCE_WIDTH-1:0];
+        end
+      end
+    end
+  end
+`else
   always_ff @(posedge clk_drain) begin
     if (s14_valid) begin
       if (distance > $signed((CAPPED_WIDTH+1)'(DISTANCE_LIMIT))) begin
@@ -80,5 +113,21 @@ module smx_block_store
       end
     end
   end
+`endif
+
+`ifdef SMX_POWER
+  // ASSERTIONS
+  a_delta_held: assert property (@(posedge clk_drain)
+    $past(swap && swap_first) |-> s14_delta === $past(s14_delta));
+
+  a_delta_taken: assert property (@(posedge clk_drain)
+    $past(swap && !swap_first) |-> s14_delta === $past(rise > 0 ? rise[RESCALE_DISTANCE_WIDTH-1:0] : '0));
+
+  a_distance_held: assert property (@(posedge clk_drain)
+    $past(s14_valid && s14_masked) |-> s15_distance === $past(s15_distance));
+
+  a_distance_taken: assert property (@(posedge clk_drain)
+    $past(s14_valid && !s14_masked) |-> s15_distance === $past(distance > $signed((CAPPED_WIDTH+1)'(DISTANCE_LIMIT)) ? DISTANCE_WIDTH'(DISTANCE_LIMIT) : distance[DISTANCE_WIDTH-1:0]));
+`endif
 
 endmodule

@@ -11,6 +11,9 @@ module smx_lane
 
   // fill
   input  logic        input_load,
+`ifdef SMX_POWER
+  input  logic        input_mask,
+`endif
   input  logic [31:0] in_score,
   input  logic [15:0] scale,
   input  logic [14:0] cap,
@@ -25,6 +28,9 @@ module smx_lane
   input  logic        s14_valid,
   input  logic [3:0]  s14_column,
   input  logic        s14_half,
+`ifdef SMX_POWER
+  input  logic        s14_masked,
+`endif
   input  logic        s15_valid,
   input  logic        s16_valid,
   input  logic        s17_valid,
@@ -65,11 +71,23 @@ module smx_lane
   logic [31:0]                       sum_fp32;
 
   // INPUT REGISTER
+`ifdef SMX_POWER
+  // A masked column's score is never read, so the register keeps the last
+  // unmasked score and the fill stages below see no new score.
+  always_ff @(posedge clk) begin
+    if (input_load) begin
+      if (!input_mask) begin
+        s00_score <= in_score;
+      end
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (input_load) begin
       s00_score <= in_score;
     end
   end
+`endif
 
   // CAPPED SCORE
   smx_scale_convert u_scale_convert (
@@ -125,6 +143,9 @@ module smx_lane
     .s14_valid    (s14_valid),
     .s14_column   (s14_column),
     .s14_half     (s14_half),
+`ifdef SMX_POWER
+    .s14_masked   (s14_masked),
+`endif
     .s14_delta    (s14_delta),
     .s15_distance (s15_distance)
   );
@@ -183,5 +204,14 @@ module smx_lane
       endcase
     end
   end
+
+`ifdef SMX_POWER
+  // ASSERTIONS
+  a_score_held: assert property (@(posedge clk)
+    $past(input_load && input_mask) |-> s00_score === $past(s00_score));
+
+  a_score_taken: assert property (@(posedge clk)
+    $past(input_load && !input_mask) |-> s00_score === $past(in_score));
+`endif
 
 endmodule

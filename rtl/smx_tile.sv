@@ -39,6 +39,9 @@ module smx_tile
   logic        s14_valid;
   logic [3:0]  s14_column;
   logic        s14_half;
+`ifdef SMX_POWER
+  logic        s14_masked;
+`endif
   logic        s15_valid;
   logic        s16_valid;
   logic        s17_valid;
@@ -96,6 +99,9 @@ module smx_tile
     .s14_valid         (s14_valid),
     .s14_column        (s14_column),
     .s14_half          (s14_half),
+`ifdef SMX_POWER
+    .s14_masked        (s14_masked),
+`endif
     .s15_valid         (s15_valid),
     .s16_valid         (s16_valid),
     .s17_valid         (s17_valid),
@@ -131,6 +137,9 @@ module smx_tile
       .clk_drain         (clk_drain),
       .clk_stat          (clk_stat),
       .input_load        (input_load),
+`ifdef SMX_POWER
+      .input_mask        (in_mask),
+`endif
       .in_score          (in_score[32*lane +: 32]),
       .scale             (config_scale),
       .cap               (config_cap),
@@ -143,6 +152,9 @@ module smx_tile
       .s14_valid         (s14_valid),
       .s14_column        (s14_column),
       .s14_half          (s14_half),
+`ifdef SMX_POWER
+      .s14_masked        (s14_masked),
+`endif
       .s15_valid         (s15_valid),
       .s16_valid         (s16_valid),
       .s17_valid         (s17_valid),

@@ -31,6 +31,9 @@ module smx_tile_control
   output logic        s14_valid,
   output logic [3:0]  s14_column,
   output logic        s14_half,
+`ifdef SMX_POWER
+  output logic        s14_masked,
+`endif
   output logic        s15_valid,
   output logic        s16_valid,
   output logic        s17_valid,
@@ -320,6 +323,9 @@ module smx_tile_control
 
   // DRAIN PIPELINE
   assign read_mask = s14_half ? store_mask_half1[s14_column] : store_mask_half0[s14_column];
+`ifdef SMX_POWER
+  assign s14_masked = read_mask;
+`endif
 
   always_ff @(posedge clk_drain) begin
     if (rst_q) begin
