@@ -408,5 +408,6 @@ FORCE:
 -include tools/handoff.mk
 -include flow/grade_1250.mk
 -include flow/grade_power.mk
+-include flow/eco/size_eco.mk
 -include flow/power_reach.mk
 -include flow/power_reach_layout.mk

@@ -151,11 +151,20 @@ power-judge-block:
 
 # THE BUILD'S LEAKAGE RECOVERY
 # Release 1.1's threshold-voltage swap (flow/eco/vt_swap.tcl, the 1100
-# grade's guard bands) on the build's routed layouts: the tile first, its
-# views from the result, then the top on them.
+# grade's guard bands) on the build's sized layouts (flow/eco/size_eco.mk,
+# release 1.5): the tile first, its views from the result, then the top on
+# them. The swap keeps the sizing's 19% in hand on slew and capacitance.
+# The sizing has already taken the tile's flat slack down to the band, so
+# the tile's swap also keeps to it on flat tables of the sized layouts, and
+# both levels read their SDCs again on the extracted wires, where the port
+# budgets' reference register is picked.
+POWER_ECO_FROM = ECO_TILE_FROM=$(POWER_BUILD_DIR)/tile/flow/results/asap7/smx_tile/sized \
+  ECO_TOP_FROM=$(POWER_BUILD_DIR)/top-flow/orfs/results/asap7/palmas_smx/sized ECO_LIMIT_MARGIN=19 \
+  ECO_SDC_ON_WIRES=1 ECO_TILE_FLAT=$(POWER_BUILD_DIR)/tile/flat-slacks-sized
 .PHONY: power-eco
-power-eco: $(POWER_TILE_PORTS_VCD)
-	$(MAKE) --no-print-directory eco slice-report-tile-leakage TILE_STAGE=6_final $(POWER_GRADE)
+power-eco: power-size-top
+	$(MAKE) --no-print-directory size-flat-sized $(POWER_GRADE)
+	$(MAKE) --no-print-directory eco slice-report-tile-leakage TILE_STAGE=6_final $(POWER_GRADE) $(POWER_ECO_FROM)
 
 # THE BUILD'S PICTURES, SCAN, RESET AND OWN CHECKS
 # The layouts' pictures, the scan shift and reset simulations, our own

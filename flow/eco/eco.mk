@@ -25,12 +25,32 @@ eco_variant_clean = rm -rf $(foreach kind,results logs reports objects,$(1)/$(ki
 ECO_GRADE ?= 1100
 ECO_FIRST_SWAP ?=
 
-# eco_swap(database, spef, func sdc, shift sdc, slow libraries, fast libraries, variant results)
+# STARTING POINT
+# Each level's swap starts from its routed results, or from another
+# variant's (the low-power build's sized layouts, flow/eco/size_eco.mk).
+# ECO_LIMIT_MARGIN keeps slew and capacitance that many percent under their
+# limits where a swap changes them (0: the limits themselves).
+ECO_TILE_FROM ?= $(RESULTS)
+ECO_TOP_FROM ?= $(TOP_RESULTS)
+ECO_LIMIT_MARGIN ?= 0
+# ECO_SDC_ON_WIRES=1 reads the SDCs again once the parasitics are in, so
+# that the port budgets count from the register that the final report
+# picks. ECO_TILE_FLAT names a folder of flat slack tables of the tile in
+# the top, one a mode, that the tile's swap must keep to the flat guard
+# band (the sized tile, whose sizing took flat slack down to that band).
+# Releases 1.1 and 1.2 use neither.
+ECO_SDC_ON_WIRES ?= 0
+ECO_TILE_FLAT ?=
+eco_tile_flat = $(if $(ECO_TILE_FLAT),$(foreach mode,func shift,$(ECO_TILE_FLAT)/$(mode).txt))
+eco_from_stamp = $(if $(filter-out $(2),$(1)),$(1)/6_final.odb)
+
+# eco_swap(database, spef, func sdc, shift sdc, slow libraries, fast libraries, variant results, flavours, flat tables)
 # The swapped database is the variant's 6_1_fill.odb, where its final report starts.
-eco_swap = $(call eco_swap_run,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5)),$(strip $(6)),$(strip $(7)),$(strip $(8)))
+eco_swap = $(call eco_swap_run,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5)),$(strip $(6)),$(strip $(7)),$(strip $(8)),$(strip $(9)))
 eco_swap_run = mkdir -p $(7) && env ECO_DB=$(1) ECO_SPEF=$(2) ECO_MODES="func shift" ECO_SDC_func=$(abspath $(3)) \
   ECO_SDC_shift=$(abspath $(4)) ECO_LIBS_SLOW="$(5)" ECO_LIBS_FAST="$(6)" ECO_OUT_DB=$(7)/6_1_fill.odb \
   ECO_SWAPS=$(7)/vt_swaps.txt ECO_REPORT=$(7)/vt_swap.rpt ECO_GRADE=$(ECO_GRADE) ECO_SWAP="$(or $(8),L R)" \
+  ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_SDC_ON_WIRES=$(ECO_SDC_ON_WIRES) ECO_FLAT="$(9)" \
   $(PNR_EXE) -exit -no_init -threads $(THREADS) $(CURDIR)/$(ECO_SCRIPT) > $(7)/vt_swap.log 2>&1 \
   || { grep -E '^(FAIL|Error|\[ERROR)' $(7)/vt_swap.log; exit 1; }; \
   sed -n '/^guard/,/^refused/p' $(7)/vt_swap.rpt
@@ -65,16 +85,17 @@ eco_kept = env DATABASE=$(strip $(1))/6_final.odb SPEF=$(strip $(1))/6_final.spe
 
 # TILE
 $(STAMPS)/eco.sum: $(STAMPS)/finish.done FORCE
-	$(call stamp,eco,$(STAMPS)/finish.sum $(ECO_SCRIPT) flow/eco/kept_report.tcl $(FUNC_SDC) $(TILE_SHIFT_SDC),$(ECO_FIRST_SWAP))
+	$(call stamp,eco,$(STAMPS)/finish.sum $(ECO_SCRIPT) flow/eco/kept_report.tcl $(FUNC_SDC) $(TILE_SHIFT_SDC) \
+	  $(call eco_from_stamp,$(ECO_TILE_FROM),$(RESULTS)) $(eco_tile_flat),$(ECO_FIRST_SWAP)$(filter-out 0,$(ECO_LIMIT_MARGIN))$(filter-out 0,$(ECO_SDC_ON_WIRES)))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	$(call eco_variant_clean,$(TILE_BUILD)/flow,smx_tile)
-	$(if $(ECO_FIRST_SWAP),$(call eco_swap,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(FUNC_SDC),$(TILE_SHIFT_SDC),\
+	$(if $(ECO_FIRST_SWAP),$(call eco_swap,$(ECO_TILE_FROM)/6_final.odb,$(ECO_TILE_FROM)/6_final.spef,$(FUNC_SDC),$(TILE_SHIFT_SDC),\
 	  $(call top_corner_libs,SS,$(LAYOUT_VTS)),$(call top_corner_libs,FF,$(LAYOUT_VTS)),$(TILE_ECO_RESULTS)/first,$(ECO_FIRST_SWAP)))
-	$(call eco_swap,$(if $(ECO_FIRST_SWAP),$(TILE_ECO_RESULTS)/first/6_1_fill.odb,$(RESULTS)/6_final.odb),\
-	  $(RESULTS)/6_final.spef,$(FUNC_SDC),$(TILE_SHIFT_SDC),\
-	  $(call top_corner_libs,SS,$(LAYOUT_VTS)),$(call top_corner_libs,FF,$(LAYOUT_VTS)),$(TILE_ECO_RESULTS))
-	cp $(RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
+	$(call eco_swap,$(if $(ECO_FIRST_SWAP),$(TILE_ECO_RESULTS)/first/6_1_fill.odb,$(ECO_TILE_FROM)/6_final.odb),\
+	  $(ECO_TILE_FROM)/6_final.spef,$(FUNC_SDC),$(TILE_SHIFT_SDC),\
+	  $(call top_corner_libs,SS,$(LAYOUT_VTS)),$(call top_corner_libs,FF,$(LAYOUT_VTS)),$(TILE_ECO_RESULTS),,$(eco_tile_flat))
+	cp $(ECO_TILE_FROM)/6_final.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
 	$(call flow_run,TILE_BACKEND=1 FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(BACKEND_THREADS) do-6_report do-gds)
 	grep -E '^(slow|fast|cells)' $(TILE_ECO_REPORTS)/6_final_timing.rpt
 	$(call eco_kept,$(TILE_ECO_RESULTS),$(FUNC_SDC),$(call top_corner_libs,SS,$(LAYOUT_VTS)))
@@ -92,22 +113,23 @@ eco-tile-views: eco-tile
 # TOP
 # The top's swap times the spine with the swapped tile's views.
 $(TOP_STAMPS)/eco.sum: FORCE
-	$(call top_stamp,eco,$(ECO_SCRIPT) $(TOP_SDC) $(TOP_SDC_SHIFT) $(TOP_STAMPS)/finish.sum $(if $(ECO_TOP_REPAIR),flow/eco/vt_repair.tcl flow/grade_1250.mk))
+	$(call top_stamp,eco,$(ECO_SCRIPT) $(TOP_SDC) $(TOP_SDC_SHIFT) $(TOP_STAMPS)/finish.sum $(if $(ECO_TOP_REPAIR),flow/eco/vt_repair.tcl flow/grade_1250.mk) \
+	  $(call eco_from_stamp,$(ECO_TOP_FROM),$(TOP_RESULTS)))
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco.sum \
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(ECO_TOP_FROM)/6_final.gds $(TOP_STAMPS)/eco.sum \
   $(foreach corner,$(TILE_CORNERS),$(TILE_ECO_VIEWS)/smx_tile_$(corner).lib)
 	$(call eco_variant_clean,$(TOP_BUILD)/orfs,palmas_smx)
-	$(if $(ECO_FIRST_SWAP),$(call eco_swap,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
+	$(if $(ECO_FIRST_SWAP),$(call eco_swap,$(ECO_TOP_FROM)/6_final.odb,$(ECO_TOP_FROM)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
 	  $(TOP_LAYOUT_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,$(LAYOUT_VTS)) $(TILE_ECO_VIEWS)/smx_tile_ff.lib,\
 	  $(TOP_ECO_RESULTS)/first,$(ECO_FIRST_SWAP)))
-	$(call eco_swap,$(if $(ECO_FIRST_SWAP),$(TOP_ECO_RESULTS)/first/6_1_fill.odb,$(TOP_RESULTS)/6_final.odb),\
-	  $(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
+	$(call eco_swap,$(if $(ECO_FIRST_SWAP),$(TOP_ECO_RESULTS)/first/6_1_fill.odb,$(ECO_TOP_FROM)/6_final.odb),\
+	  $(ECO_TOP_FROM)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
 	  $(TOP_LAYOUT_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,$(LAYOUT_VTS)) $(TILE_ECO_VIEWS)/smx_tile_ff.lib,\
 	  $(TOP_ECO_RESULTS))
-	$(if $(ECO_TOP_REPAIR),$(call eco_repair,$(TOP_ECO_RESULTS),$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
+	$(if $(ECO_TOP_REPAIR),$(call eco_repair,$(TOP_ECO_RESULTS),$(ECO_TOP_FROM)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
 	  $(TOP_LAYOUT_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,$(LAYOUT_VTS)) $(TILE_ECO_VIEWS)/smx_tile_ff.lib,\
 	  $(ECO_TOP_REPAIR)))
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_TOP_FROM)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TILE_ECO_VIEWS)/smx_tile.gds $(TOP_FLOW_DIR)/gds_dedupe.py \
   flow/eco/kept_report.tcl

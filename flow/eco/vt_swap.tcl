@@ -27,6 +27,13 @@
 #   ECO_REPORT      summary for the run record
 #   ECO_SWAP        optional flavours taken and put in: L R (the default) or SL L
 #   ECO_GRADE       optional grade whose guard bands apply: 1100 (the default) or 1250
+#   ECO_LIMIT_MARGIN optional percentage of the slew and capacitance limits
+#                   kept in hand on the nets of a swapped cell (default 0)
+#   ECO_SDC_ON_WIRES optional 1: read the SDCs again once the parasitics
+#                   are in (default 0, the SDCs read once, before them)
+#   ECO_FLAT        optional flat setup slack tables of the tile
+#                   (flow/eco/flat_slacks.tcl), one a mode, that a swap
+#                   must also keep to the flat guard band
 
 proc stop {text} {
   puts "FAIL  $text"
@@ -81,9 +88,15 @@ foreach name $required {
 #     (runs/grade_1250_correlation.rst), and in release 1.1 a swap along such
 #     a path widened the gap by 2.9 ps, so the setup band is 9 ps; the hold
 #     band is 18 ps.
+# The low-power build's tile is sized first (flow/eco/size_down.tcl),
+# which takes flat slack down to 13 ps, so the own timer's band alone
+# would let a swap spend the same margin again. Its swap therefore also
+# reads flat tables of the sized layouts (ECO_FLAT) and keeps each pin's
+# flat slack, moved by what this session reads there since its start, at
+# or above the flat band, 13 ps as in the sizing.
 set guard_bands {
   1100 {
-    smx_tile   {setup 13 hold 11}
+    smx_tile   {setup 13 hold 11 flat 13}
     palmas_smx {setup 27 hold 17}
   }
   1250 {
@@ -102,6 +115,13 @@ if {![dict exists $flavor_names $from_flavor] || ![dict exists $flavor_names $to
 }
 set grade [expr {[info exists ::env(ECO_GRADE)] ? $::env(ECO_GRADE) : "1100"}]
 set keep [expr {[info exists ::env(ECO_KEEP)] ? $::env(ECO_KEEP) : ""}]
+set limit_margin [expr {[info exists ::env(ECO_LIMIT_MARGIN)] && $::env(ECO_LIMIT_MARGIN) ne "" ? $::env(ECO_LIMIT_MARGIN) : 0}]
+if {![string is double -strict $limit_margin] || $limit_margin < 0 || $limit_margin >= 100} {
+  stop "ECO_LIMIT_MARGIN must be a percentage, not '$limit_margin'"
+}
+set limit_share [expr {1.0 - $limit_margin / 100.0}]
+set sdc_on_wires [expr {[info exists ::env(ECO_SDC_ON_WIRES)] && $::env(ECO_SDC_ON_WIRES) eq "1"}]
+set flat_files [expr {[info exists ::env(ECO_FLAT)] ? $::env(ECO_FLAT) : ""}]
 
 # DESIGN AND SCENES
 if {[catch {read_db $::env(ECO_DB)} message]} {
@@ -113,6 +133,9 @@ if {![dict exists $guard_bands $grade $design]} {
 }
 set setup_guard [dict get $guard_bands $grade $design setup]
 set hold_guard [dict get $guard_bands $grade $design hold]
+if {[llength $flat_files] && ![dict exists $guard_bands $grade $design flat]} {
+  stop "no flat guard band for $design at grade $grade"
+}
 foreach corner {SLOW FAST} {
   foreach lib $::env(ECO_LIBS_$corner) {
     if {![file readable $lib]} {
@@ -137,6 +160,19 @@ foreach mode $::env(ECO_MODES) {
 foreach mode $::env(ECO_MODES) {
   set_mode $mode
   set_propagated_clock [all_clocks]
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the final report and the sign-off pick on extracted wires. Without
+# wires another register is picked, and on the low-power build's sized top
+# the pick moved scan_out[0] by 30 ps, so the build reads the SDCs again.
+if {$sdc_on_wires} {
+  foreach mode $::env(ECO_MODES) {
+    set_mode $mode
+    set ::clock_tree_built 1
+    read_sdc -mode $mode $::env(ECO_SDC_$mode)
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc worst {pins side} {
@@ -171,11 +207,105 @@ proc flavor_counts {} {
   return [format "RVT %d, LVT %d, SLVT %d" [dict get $counts R] [dict get $counts L] [dict get $counts SL]]
 }
 
+# The largest slew or capacitance on the nets of a cell, as a share of its
+# limit, over all scenes.
+proc limit_share_of {cell} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    # Nets that the timer cannot check by name (those on the design's
+    # ports) are counted in the report.
+    if {[catch {with_output_to_variable text {
+      report_check_types -max_slew -max_capacitance -net $net -verbose
+    }}]} {
+      incr ::limit_unchecked
+      continue
+    }
+    foreach {limit value} {{\nmax slew\s+([0-9.]+)\n} {\nslew\s+([0-9.]+)\n}
+      {\nmax capacitance\s+([0-9.]+)\n} {\ncapacitance\s+([0-9.]+)\n}} {
+      if {[regexp $limit $text -> most] && [regexp $value $text -> have] && $most > 0} {
+        set worst [expr {max($worst, $have / $most)}]
+      }
+    }
+  }
+  return $worst
+}
+
 proc electrical {} {
   with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
   }
   return [regexp -all -line {VIOLATED} $text]
+}
+
+# FLAT SLACK TABLES
+# Worst over the tables given, each of which must end on its count line.
+set flat {}
+foreach file $flat_files {
+  if {![file readable $file]} {
+    stop "cannot read the flat slack table $file"
+  }
+  set channel [open $file]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  if {![regexp {^flat setup slack \S+ 16 copies } [lindex $lines 0]]} {
+    stop "$file: no header line"
+  }
+  if {![regexp {^end (\d+) pins$} [lindex $lines end] -> count] || $count != [llength $lines] - 2} {
+    stop "$file: the count line is missing or does not match its [expr {[llength $lines] - 2}] rows"
+  }
+  foreach line [lrange $lines 1 end-1] {
+    if {![regexp {^(\S+) (-?[0-9]+\.[0-9]+)$} $line -> name slack]} {
+      stop "$file: unparsed line '$line'"
+    }
+    if {![dict exists $flat $name] || $slack < [dict get $flat $name]} {
+      dict set flat $name $slack
+    }
+  }
+}
+
+proc pin_key {pin} {
+  if {[get_property $pin is_port]} {
+    return "port:[get_full_name $pin]"
+  }
+  string map {\\ ""} [get_full_name $pin]
+}
+
+# Each pin's own slack at the start, against which a swap's change of the
+# flat slack is counted.
+set own_start {}
+if {[dict size $flat]} {
+  set flat_guard [dict get $guard_bands $grade $design flat]
+  foreach pin [concat [get_pins -of_objects [get_cells -hierarchical *]] [get_ports *]] {
+    set key [pin_key $pin]
+    set slack [get_property $pin slack_max]
+    if {[dict exists $flat $key] && $slack ne "" && $slack < 1e20} {
+      dict set own_start $key $slack
+    }
+  }
+  if {![dict size $own_start]} {
+    stop "no timed pin of the design has a row in the flat slack tables"
+  }
+}
+
+# The least flat slack over the pins, or 1e30 where none has a row.
+proc worst_flat {pins} {
+  set least 1e30
+  foreach pin $pins {
+    set key [pin_key $pin]
+    if {![dict exists $::own_start $key]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack > 1e20} {
+      continue
+    }
+    set least [expr {min($least, [dict get $::flat $key] + $slack - [dict get $::own_start $key])}]
+  }
+  return $least
 }
 
 # ENDPOINT SLACKS
@@ -318,6 +448,9 @@ set keyed [lsort -real -decreasing -index 0 $keyed]
 set swaps {}
 set refused_setup 0
 set refused_hold 0
+set refused_limits 0
+set refused_flat 0
+set limit_unchecked 0
 set refused_at {}
 set started [clock milliseconds]
 set design_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -328,6 +461,12 @@ foreach entry $keyed {
   set pins [watched_pins $cell]
   set setup_before [worst $pins max]
   set hold_before [worst $pins min]
+  if {[dict size $flat]} {
+    set flat_before [worst_flat $pins]
+  }
+  if {$limit_margin > 0} {
+    set share_before [limit_share_of $cell]
+  }
   replace_cell $cell $twin
   set setup_after [worst $pins max]
   set hold_after [worst $pins min]
@@ -339,7 +478,17 @@ foreach entry $keyed {
     set setup_ok [expr {$design_setup_after >= $setup_guard || $design_setup_after >= $design_setup}]
     set hold_ok [expr {$design_hold_after >= $hold_guard || $design_hold_after >= $design_hold}]
   }
-  if {$setup_ok && $hold_ok} {
+  set flat_ok 1
+  if {$setup_ok && $hold_ok && [dict size $flat]} {
+    set flat_after [worst_flat $pins]
+    set flat_ok [expr {$flat_after >= $flat_guard || $flat_after >= $flat_before}]
+  }
+  set limits_ok 1
+  if {$setup_ok && $hold_ok && $flat_ok && $limit_margin > 0} {
+    set share_after [limit_share_of $cell]
+    set limits_ok [expr {$share_after <= $limit_share || $share_after <= $share_before}]
+  }
+  if {$setup_ok && $hold_ok && $flat_ok && $limits_ok} {
     lappend swaps [list $name $master $twin]
     set design_setup $design_setup_after
     set design_hold $design_hold_after
@@ -347,6 +496,10 @@ foreach entry $keyed {
     replace_cell $cell $master
     if {!$setup_ok} {
       incr refused_setup
+    } elseif {!$flat_ok} {
+      incr refused_flat
+    } elseif {!$limits_ok} {
+      incr refused_limits
     } else {
       incr refused_hold
     }
@@ -429,6 +582,17 @@ foreach channel [list stdout $report] {
   puts $channel "candidates: [llength $candidates] [dict get $flavor_names $from_flavor] logic cells; kept: $kept_sequential clock gates and latches, $kept_clock on clock nets, $kept_dont_touch dont_touch, $kept_named named"
   puts $channel [format "swapped: %d; refused for setup %d, for hold %d; %.1f s" [llength $swaps] $refused_setup $refused_hold $seconds]
   puts $channel "taken back for limits: $reverted"
+  if {[dict size $flat]} {
+    puts $channel [format "flat tables: %d pins, %d timed here; flat band %s ps; refused for flat setup: %d" \
+      [dict size $flat] [dict size $own_start] $flat_guard $refused_flat]
+  }
+  if {$sdc_on_wires} {
+    puts $channel "constraints: read again on the extracted wires"
+  }
+  if {$limit_margin > 0} {
+    puts $channel [format "limit margin: %s%% (refused where a net went over %.0f%% of its limit): %d; net checks not run: %d" \
+      $limit_margin [expr {100 * $limit_share}] $refused_limits $limit_unchecked]
+  }
   puts $channel "cells before: $before_counts"
   puts $channel "cells after:  $after_counts"
   puts $channel "electrical violations: before $before_electrical, after $after_electrical"
