@@ -151,20 +151,17 @@ power-judge-block:
 
 # THE BUILD'S LEAKAGE RECOVERY
 # Release 1.1's threshold-voltage swap (flow/eco/vt_swap.tcl, the 1100
-# grade's guard bands) on the build's sized layouts (flow/eco/size_eco.mk,
-# release 1.5): the tile first, its views from the result, then the top on
-# them. The swap keeps the sizing's 19% in hand on slew and capacitance.
-# The sizing has already taken the tile's flat slack down to the band, so
-# the tile's swap also keeps to it on flat tables of the sized layouts, and
-# both levels read their SDCs again on the extracted wires, where the port
-# budgets' reference register is picked.
-POWER_ECO_FROM = ECO_TILE_FROM=$(POWER_BUILD_DIR)/tile/flow/results/asap7/smx_tile/sized \
-  ECO_TOP_FROM=$(POWER_BUILD_DIR)/top-flow/orfs/results/asap7/palmas_smx/sized ECO_LIMIT_MARGIN=19 \
-  ECO_SDC_ON_WIRES=1 ECO_TILE_FLAT=$(POWER_BUILD_DIR)/tile/flat-slacks-sized
+# grade's guard bands) on the build's layouts: the tile from its routed
+# layout, its views from the result, then the top from its sized layout
+# (flow/eco/size_eco.mk, release 1.5) on those views. The swap keeps the
+# sizing's 19% in hand on slew and capacitance, and both levels read their
+# SDCs again on the extracted wires, where the port budgets' reference
+# register is picked.
+POWER_ECO_SETTINGS = ECO_LIMIT_MARGIN=19 ECO_SDC_ON_WIRES=1
 .PHONY: power-eco
 power-eco: power-size-top
-	$(MAKE) --no-print-directory size-flat-sized $(POWER_GRADE)
-	$(MAKE) --no-print-directory eco slice-report-tile-leakage TILE_STAGE=6_final $(POWER_GRADE) $(POWER_ECO_FROM)
+	$(MAKE) --no-print-directory eco slice-report-tile-leakage TILE_STAGE=6_final $(POWER_GRADE) $(POWER_ECO_SETTINGS) \
+	  ECO_TOP_FROM=$(POWER_BUILD_DIR)/top-flow/orfs/results/asap7/palmas_smx/sized
 
 # THE BUILD'S PICTURES, SCAN, RESET AND OWN CHECKS
 # The layouts' pictures, the scan shift and reset simulations, our own
@@ -184,10 +181,21 @@ power-scan:
 power-reset:
 	$(MAKE) --no-print-directory reset-sim reset-sim-fault $(POWER_GRADE)
 
+# Flat timing after the top's sizing too, before its recovery (R20 of the
+# design review): the recovered tile in the sized top.
+POWER_SIZED_TOP = $(POWER_BUILD_DIR)/top-flow/orfs/results/asap7/palmas_smx/sized
+.PHONY: power-flat-sized
+power-flat-sized:
+	$(MAKE) --no-print-directory flat-timing-ss flat-timing-ff $(POWER_GRADE) OWN_STAGE=routed \
+	  OWN_BUILD=$(POWER_BUILD_DIR)/own-checks-sized OWN_TILE_NETLIST=$(POWER_BUILD_TILE)/6_final.v \
+	  OWN_TILE_SPEF=$(POWER_BUILD_TILE)/6_final.spef OWN_TOP_NETLIST=$(POWER_SIZED_TOP)/6_final.v \
+	  OWN_TOP_SPEF=$(POWER_SIZED_TOP)/6_final.spef
+
 # Full load by the idle-power check at least 10% below release 1.1's 200.33 mW.
 POWER_FULL_LOAD_MW = 180.30
 power-own-checks:
 	status=0; \
+	$(MAKE) --no-print-directory power-flat-sized || status=1; \
 	$(MAKE) --no-print-directory -k $(POWER_OWN_CHECKS) utilization OWN_STAGE=leakage OWN_FULL_LOAD_MW=$(POWER_FULL_LOAD_MW) \
 	  $(POWER_GRADE) || status=1; \
 	$(MAKE) --no-print-directory -k $(addsuffix -fault,$(POWER_OWN_CHECKS)) utilization-fault OWN_STAGE=leakage \

@@ -100,18 +100,22 @@ size-tile-views:
 # repair reads the SDC with the scan enable free, as the layout flow does
 # (flow/palmas_smx/config.mk), so that the variant's SDC matches the
 # routed one's.
-TOP_SIZED_LIBS_SS = $(TOP_LAYOUT_LIBS_SS) $(TILE_SIZED_VIEWS)/smx_tile_ss.lib
-TOP_SIZED_LIBS_FF = $(call top_corner_libs,FF,$(LAYOUT_VTS)) $(TILE_SIZED_VIEWS)/smx_tile_ff.lib
+# The tile views are the sized tile's, or those of another variant
+# (SIZE_TOP_TILE_VIEWS, made by SIZE_TOP_AFTER beforehand).
+SIZE_TOP_TILE_VIEWS ?= $(TILE_SIZED_VIEWS)
+SIZE_TOP_AFTER ?= size-tile-views
+TOP_SIZED_LIBS_SS = $(TOP_LAYOUT_LIBS_SS) $(SIZE_TOP_TILE_VIEWS)/smx_tile_ss.lib
+TOP_SIZED_LIBS_FF = $(call top_corner_libs,FF,$(LAYOUT_VTS)) $(SIZE_TOP_TILE_VIEWS)/smx_tile_ff.lib
 
-size-top: size-tile-views
-	test -s $(TILE_SIZED_RESULTS)/6_final.gds
+size-top: $(SIZE_TOP_AFTER)
+	test -s $(SIZE_TOP_TILE_VIEWS)/smx_tile.gds
 	$(call size_variant_clean,$(TOP_BUILD)/orfs,palmas_smx)
 	$(call size_down,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
 	  $(TOP_SIZED_LIBS_SS),$(TOP_SIZED_LIBS_FF),$(TOP_SIZED_RESULTS),)
 	$(call size_repair,$(TOP_SIZED_RESULTS),$(TOP_SDC),$(TOP_SIZED_LIBS_SS),$(TOP_SIZED_LIBS_FF),$(SIZE_TOP_MARGINS),\
 	  SCAN_EN_FREE=1)
 	cp $(TOP_SIZED_RESULTS)/6_1_fill.sdc $(TOP_SIZED_RESULTS)/6_final.sdc
-	$(TOP_BACKEND_ORFS) TILE_VIEWS=$(TILE_SIZED_VIEWS) FLOW_VARIANT=$(SIZE_VARIANT) do-6_report do-gds
+	$(TOP_BACKEND_ORFS) TILE_VIEWS=$(SIZE_TOP_TILE_VIEWS) FLOW_VARIANT=$(SIZE_VARIANT) do-6_report do-gds
 	$(call top_gds_dedupe,$(TOP_SIZED_RESULTS)/6_final.gds) || { rm -f $(TOP_SIZED_RESULTS)/6_final.gds; exit 1; }
 	grep -E '^(slow|fast|cells)' $(TOP_SIZED_REPORTS)/6_final_timing.rpt
 
@@ -131,17 +135,27 @@ size-fault:
 	grep -q '^FAIL .*cannot read the flat slack table' $(SIZE_FLAT)/fault/missing.log
 
 # THE LOW-POWER BUILD
+# The build sizes the top alone. At the tile the sizing and the leakage
+# recovery spend the same slack, and the recovery's leakage is the
+# tile's binding target: sized first, the recovered tile read 0.0083937 mW
+# at the sign-off against its 0.008363 mW, for 0.016 mW less power by the
+# judge (runs/power_recovery.rst). So the tile is recovered first, from
+# its routed layout, and the top is sized on the recovered tile's views,
+# then recovered itself (flow/grade_power.mk). power-size-tile stays for
+# trials.
 power-size-flat:
 	$(MAKE) --no-print-directory size-flat $(POWER_GRADE)
 
 power-size-tile: $(POWER_TILE_PORTS_VCD)
 	$(MAKE) --no-print-directory size-tile $(POWER_GRADE)
 
-power-size-top: power-size-tile
-	$(MAKE) --no-print-directory size-top TILE_STAGE=6_final $(POWER_GRADE)
+power-size-top: $(POWER_TILE_PORTS_VCD)
+	$(MAKE) --no-print-directory eco-tile-views TILE_STAGE=6_final $(POWER_GRADE) $(POWER_ECO_SETTINGS)
+	$(MAKE) --no-print-directory size-top TILE_STAGE=6_final $(POWER_GRADE) \
+	  SIZE_TOP_TILE_VIEWS=$(POWER_BUILD_DIR)/top-flow/tile-views-leakage SIZE_TOP_AFTER=
 
 power-size-flat-sized:
 	$(MAKE) --no-print-directory size-flat-sized $(POWER_GRADE)
 
 power-size-fault:
-	$(MAKE) --no-print-directory size-fault $(POWER_GRADE)
+	$(MAKE) --no-print-directory size-flat size-fault $(POWER_GRADE)
