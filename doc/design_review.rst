@@ -224,12 +224,78 @@ described in the verification note.
        checks, an edit that breaks equivalence or leaves an endpoint
        unconstrained lands green and shows only in ``make signoff``.
      - medium
-     - The build does not use ``SMX_POWER``: its RTL is the 1100 grade's,
-       and the 1100 digests hold its netlists wherever it is synthesized.
-     - The digest check in the build's synthesis of both levels
-       (``scripts/netlist_digest.sh``, which ``make power-tile`` and ``make
-       power-top`` run, with ``make netlist-digest-fault``), and CI's
-       function checks of both build configurations.
+     - From release 1.5 the build synthesizes its tile with ``SMX_POWER``
+       and for power, with a digest of its own (``release/1.5``); CI takes
+       that tile through placement with its equivalence proofs and
+       ``--early``, and runs ``--early`` on the build's top configuration.
+       The top's netlist keeps release 1.1's digest.
+     - ``make ci-layout-power`` and ``make ci-early-top-power`` in CI, the
+       lane tests run with and without the define, and the digest checks
+       of both levels with their fault run.
+   * - R20
+     - The sizing ECO reads a tile cell's slack from the tile's own timing,
+       which reads 13 ps more than the flat run inside the tile and up to
+       250 ps more on port paths timed against budgets; a cell sized to a
+       5 ps band in the tile reads about -8 ps flat.
+     - high
+     - A tile cell's slack comes from flat slack tables of the tile in the
+       top (``flow/eco/flat_slacks.tcl``); the top's ECO runs on the
+       tile's views after the tile's own ECO. The build sizes the top
+       alone, on the recovered tile's views, since at the tile the sizing
+       spent the slack that the leakage recovery needs.
+     - Flat timing at SS and FF in all four classes after the top's sizing
+       (``make power-flat-sized``) and after the leakage recovery (``make
+       power-own-checks``), ``runs/power_recovery.rst``.
+   * - R21
+     - Clock-tree cells have no setup check, so their slack reads as
+       unbounded and a sizing rule takes them: the trunk, the root delay
+       and the buffers that the slow-edge rule kept. The margins left were
+       2.2 ps on the mean port-register arrival, 1.55 ps on the spread and
+       about 7 ps on the clock slew at TT.
+     - high
+     - The clock network (every cell on a clock net, the clock gates) and
+       every register, the port registers with them, stay out of the
+       sizing ECO.
+     - ``make power-clock-arrival`` on the recovered top, the sign-off's
+       clock checks (spread of the port registers, clock slew) of
+       ``palmas_smx_power`` and ``smx_tile_power``.
+   * - R22
+     - A driver of a long spine net sized down to 84% of its slew limit is
+       then swapped to RVT by the leakage recovery, which checks slack
+       only, and reads 90 to 97% in the flow and up to 112% in the
+       sign-off's extraction.
+     - medium
+     - The build's leakage recovery keeps the same 19% on slew and
+       capacitance where a swap changes them (``ECO_LIMIT_MARGIN``); with
+       the option off, release 1.1's swap lists are unchanged.
+     - The sign-off's ``electrical`` check on the recovered layouts, and
+       ``make power-correlation``.
+   * - R23
+     - Smaller drives from synthesis leave paths that the repair closes
+       with SLVT cells, which the leakage recovery can't take back; the
+       leakage margins allow about 25 such cells in a tile and 40 in the
+       spine, while a judge that reads total power keeps the lever.
+     - medium
+     - The build's layouts use LVT and RVT only, as the 1100 grade's;
+       the judge prints each level's leakage and each netlist's SLVT
+       cells beside the total.
+     - The judge's ``leakage`` and ``SLVT cells`` lines for every lever in
+       ``runs/power_recovery.rst``, the SLVT share check, and the
+       sign-off's leakage goals.
+   * - R24
+     - An enable that holds operands on masked beats changes no output, so
+       a mutant that forces it on or drops its term survives every port
+       test, and two such survivors take the tile from 27 to 25 of 30,
+       under its 26.
+     - medium
+     - Each enable carries RTL assertions, written with it, that the held
+       register keeps its value on the beats it drops and loads on the
+       next one taken; the lane tests put a masked column at every
+       position of a block and of a pass, with and without a stall.
+     - The mutant runs on the build's RTL (tile 27 of 30 and 20 of 20, top
+       29 of 30 and 18 of 20), the assertions seen failing on faulted RTL
+       copies, and the lane tests' masked runs with their fault runs
+       (``doc/verification.rst``).
    * - S1
      - A pass's two sum words and the next pass's first rescale word meet
        on the tile's statistics output when the gap between passes is two

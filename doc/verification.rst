@@ -596,3 +596,191 @@ Not covered
   the top's ``workload`` run keeps ``prob_ready`` high.
 * LANES = 1. The case files are made for the package's LANES, which is 2,
   and must be made again for another count.
+
+RTL enables of the low-power build
+----------------------------------
+
+With the define ``SMX_POWER`` the tile holds three register groups on
+beats whose results no output reads. Each one is the first register of its
+section's operands, so the logic and registers behind it load values that
+they already hold and do not toggle. The enables add no register and change
+no output. The root clock gates, their enables and the stall keep their
+rules. Synthesis maps each enable onto clock gates of its own. The
+low-power build sets the define for the RTL and the bench in
+``designs/smx_tile_power.json`` and ``designs/palmas_smx_power.json``.
+Without the define the RTL is release 1.1's logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Module
+     - Held when
+     - Why no output reads it
+     - Still behind it
+   * - ``s00_score`` (32 bits a lane)
+     - ``smx_lane``
+     - a beat is taken with ``in_mask`` high (port ``input_mask``)
+     - a masked column is left out of the block maximum, and its ``p`` is
+       set to 0 from the mask at ``s18``
+     - ``s01`` to ``s12`` (scale, tanh, reciprocal, quotient and cap
+       stages)
+   * - ``s15_distance``
+     - ``smx_block_store``
+     - the column in ``s14`` is masked (port ``s14_masked``, the
+       control's ``read_mask``)
+     - ``s18_prob`` takes 0 from ``s17_masked``
+     - ``s16_power``, ``s17_value`` and ``s17_integer``
+   * - ``s14_delta``
+     - ``smx_block_store``
+     - a pass's first block swaps (``swap_first``)
+     - ``r(0)`` is 0 from ``s17_rescale_first``, and the row sum takes its
+       zero flag from that 0
+     - ``s15_rescale_product`` and the rescale stages
+
+While ``s00_score`` holds, a masked beat carries the last unmasked score
+through the fill pipeline, and its capped score repeats that beat's. The
+store entry of the masked column is written with that value and read only
+for a result that is set to 0. A masked tail therefore reads back the same
+value as the column before it, so ``s15_distance`` changes little even
+without its enable. The enable still saves the clock pins of
+``s15_distance`` and the exp stages on masked beats, and the data where the
+masked columns do not follow an unmasked one (the tile bench's streams).
+
+The ports ``input_mask`` and ``s14_masked`` of ``smx_lane``,
+``s14_masked`` of ``smx_block_store`` and the output ``s14_masked`` of
+``smx_tile_control`` exist only with the define.
+
+We looked at these groups as well and left them as they are:
+
+* The store entries of masked columns. Holding them takes the mask bit of
+  each column out of the entry's clock gate. Synthesis then left the 32
+  bits of ``store_mask_half0`` and ``store_mask_half1`` on the root gates
+  alone (40 bits in small sets instead of 8), clocked in every store cycle
+  instead of once a block, which costs more than the masked writes save.
+* ``config_scale`` and ``config_cap``. They take the same value with every
+  beat of a pass, so their data does not toggle.
+* The fill stages ``s01`` to ``s12`` and the exp stages ``s16`` and
+  ``s17``. Once the first register holds, they load what they hold. Their
+  clock pins on masked beats would need the mask in each stage's enable.
+* ``sum_block``, which adds 0 for a masked column and must load at column
+  0 to restart.
+* Stall bubbles and idle cycles. Each lane register already loads only on
+  its stage's valid, and the root gates are shut while the tile is stalled
+  or idle (review row R9).
+
+Assertions
+~~~~~~~~~~
+
+Each enable has two concurrent assertions beside it, in the same
+``SMX_POWER`` block and on the register's own section clock. One checks
+that the register keeps its value after each beat that it drops, the other
+that it takes its input after each beat that it loads. They compare with
+``===``, so a register that has not loaded since power-up cannot fail them
+in a four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertions
+     - Module
+     - Checked after an edge at which
+   * - ``a_score_held``, ``a_score_taken``
+     - ``smx_lane``
+     - a masked or an unmasked beat is taken (``clk``)
+   * - ``a_distance_held``, ``a_distance_taken``
+     - ``smx_block_store``
+     - a masked or an unmasked column leaves ``s14`` (``clk_drain``)
+   * - ``a_delta_held``, ``a_delta_taken``
+     - ``smx_block_store``
+     - a first or a later block swaps (``clk_drain``)
+
+Each assertion was seen failing on a copy of the RTL with one fault, built
+with the define, in the tile bench's ``random``, ``special_values``,
+``stalled`` and ``workload`` runs. A held fault loads the register on every
+beat. A taken fault skips some loads (those with ``in_score[3]`` set, with
+``rise[2]`` set, or of column 9). Only ``a_distance_held`` passed
+``workload`` under its fault, because there the masked tail reads back the
+repeated capped score. It failed in the other three runs.
+
+The same four runs, built without assertions, catch each enable stuck at
+"hold" and each enable inverted. Each enable stuck at "load" passes them,
+as it gives the outputs of the build without the define.
+
+Figures
+~~~~~~~
+
+The figures below are from sign-off runs of both build configurations
+with ``--only lock,design,bench,coverage,mutants -j 4`` on the RTL of this
+change. All checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``smx_tile_power``
+     - ``palmas_smx_power``
+   * - bench runs
+     - 9 of 9
+     - 11 of 11, latency 23 cycles, 32 scores a cycle
+   * - lines
+     - 100% (408 of 408)
+     - 99.71% (682 of 684)
+   * - branches
+     - 100% (230 of 230)
+     - 99.72% (361 of 362)
+   * - mutants, all
+     - 27 of 30 (1 set aside)
+     - 29 of 30 (5 proved equivalent)
+   * - mutants, control
+     - 20 of 20 (4 proved equivalent)
+     - 18 of 20 (4 proved equivalent)
+
+The survivors are the same as in the development build's sign-off of both
+configurations without the define: ``smx_rescale`` lines 37, 87 and 93 in
+the tile, and ``smx_status_sync`` line 34, ``smx_reset_stretch`` line 22
+and ``smx_cap_round`` line 30 at the top. No mutant was drawn on a new
+enable.
+
+Each enable took both values in the coverage runs. The table gives the
+branch counts of the enable's ``if``, summed over the runs, the lanes and,
+at the top, the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable
+     - Tile, loads / holds
+     - Top, loads / holds
+   * - ``s00_score``
+     - 65,990 / 13,556
+     - 2,673,792 / 41,120
+   * - ``s15_distance``
+     - 63,216 / 13,084
+     - 2,670,368 / 40,928
+   * - ``s14_delta``
+     - 2,298 / 2,520
+     - 155,872 / 13,632
+
+The build without the define is unchanged:
+
+* The bench checks of ``smx_tile`` (9 of 9 runs) and ``palmas_smx`` (11 of
+  11) pass.
+* Preprocessed without the define, and with ``SMX_GRADE_1250`` alone, each
+  file of ``rtl/`` gave the same text as at commit ``b8eda57`` in a one-off
+  comparison, not kept in the repository. Each line added since then lies
+  in an ``SMX_POWER`` block (blank lines aside), and none is removed. The
+  comparison was seen failing on one line changed outside the blocks.
+* Synthesis of the tile without the define gives release 1.1's netlist
+  digest (``25217c78``). With the define the tile has 573 clock gates for
+  3,242 bits and 8 bits in small sets, against 571 for 3,242 and 8 without
+  it, with the same 3,292 registers.
+
+The lane tests (``tests/lane/run.sh``) pass with and without
+``DEFINES=SMX_POWER``. Lint is clean and 2,982,765 words are checked with 0
+failed in both.
+
+The power saved, the gate-level simulation, the equivalence of the
+netlist with the define and the timing of the path from ``in_mask``
+through the enable of ``s00_score`` are those of the build's layout and
+sign-off (``runs/power_recovery.rst``).
