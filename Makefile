@@ -331,10 +331,11 @@ ci-faults: slice-report-tile-fault check-floorplan-tile-fault scan-shift-tile-fa
 # SIGNOFF_RELEASE= they are judged without the bars, and SIGNOFF_RECORD=--record
 # then writes the figures into runs/signoff.csv. Release 1.0's
 # configurations (signoff/smx_tile.toml, signoff/palmas_smx.toml) run on the
-# same build afterwards. Then the 1100 grade's low-power build (release
-# 1.4, flow/grade_power.mk) in build/power: its layouts, their leakage
-# recovery, its two configurations at the release bars, its scan, reset and
-# own checks, the review rows R15, R16 and R18, and its hand-off.
+# same build afterwards. Then the 1100 grade's low-power build (releases
+# 1.4 and 1.5, flow/grade_power.mk) in build/power: its layouts, the top's
+# sizing and both levels' leakage recovery, its two configurations at the
+# release bars, its scan, reset and own checks, the review rows R15, R16,
+# R18 and R20 to R24, the breakdown by reach, and its hand-off.
 # The utilization targets are those of the start, so that check reads the
 # placed databases.
 SIGNOFF_RELEASE ?= --release
@@ -373,7 +374,8 @@ SIGNOFF_STEPS_POWER = \
   "power reset simulation:$(MAKE) --no-print-directory power-reset" \
   "power own checks:$(MAKE) --no-print-directory power-own-checks" \
   "power review rows:$(MAKE) --no-print-directory -k power-clock-arrival-fault power-breakdown-fault power-congestion \
-    power-congestion-fault power-correlation power-correlation-fault power-tile-insertion power-tile-insertion-fault" \
+    power-congestion-fault power-correlation power-correlation-fault power-tile-insertion power-tile-insertion-fault \
+    power-size-fault" \
   "power reach:$(MAKE) --no-print-directory -k power-reach-activity-fault power-slack-bands power-slack-bands-fault \
     power-spine-buffers power-spine-buffers-fault" \
   "power hand-off:$(MAKE) --no-print-directory power-handoff power-view-clock power-view-clock-fault"

@@ -266,10 +266,10 @@ power-breakdown-fault: power-breakdown
 	  --windows workload > $(POWER_BREAKDOWN)/fault/breakdown.txt
 	grep -E '^FAIL' $(POWER_BREAKDOWN)/fault/breakdown.txt
 
-# THE BUILD'S HAND-OFF (release 1.4)
+# THE BUILD'S HAND-OFF (release 1.5)
 # The views of both levels from the recovered layouts, in build/handoff-power,
 # with a manifest that names the build and the release.
-POWER_HANDOFF = HANDOFF_RELEASE=1.4 HANDOFF_BUILD=power HANDOFF_DIR=$(CURDIR)/build/handoff-power \
+POWER_HANDOFF = HANDOFF_RELEASE=1.5 HANDOFF_BUILD=power HANDOFF_DIR=$(CURDIR)/build/handoff-power \
   HANDOFF_POWER_LOG=$(POWER_BUILD_DIR)/own-checks-leakage/power_ratio.log \
   HANDOFF_NETLIST_SUMS=$(POWER_BUILD_DIR)/own-checks-leakage/netlists.sum
 .PHONY: power-handoff

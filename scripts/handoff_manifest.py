@@ -107,13 +107,15 @@ def main():
     if args.build == "power":
         lines += [
             f"Build: the low-power build of the 1100 grade, released as {args.release}, a drop-in for",
-            "release 1.1 with the same pins, outline, floorplan, constraints and function. The tile was",
-            "laid out again (no buffer behind its clock gates but where their edge needed one, placement",
-            "and repair priced by the workload's power); the top keeps release 1.1's placement and clock",
-            "tree, with the buffers behind the spine's clock gates taken out, one buffer at the tree's root",
-            "that keeps the registers' arrival, and no buffers against noise on the nets into the tiles.",
-            "Both went through release 1.1's leakage recovery (flow/eco/vt_swap.tcl); the views are",
-            "written from the swapped databases.",
+            "release 1.1 with the same pins, outline, floorplan, constraints and function at the ports.",
+            "The tile has a netlist of its own, synthesized for power from the RTL with SMX_POWER (its",
+            "digest in release/1.5), and was laid out again (no buffer behind its clock gates but where",
+            "their edge needed one, placement and repair priced by the workload's power); the top keeps",
+            "release 1.1's netlist, placement and clock tree, with the buffers behind the spine's clock",
+            "gates taken out, one buffer at the tree's root that keeps the registers' arrival, repeaters",
+            "by rule on the long nets into and out of the tiles, and a sizing ECO after routing. Both",
+            "went through the leakage recovery (flow/eco/vt_swap.tcl); the views are written from the",
+            "swapped databases.",
         ]
     elif args.grade == "1250":
         lines += [
