@@ -127,11 +127,47 @@ views are ``make power-handoff``'s in ``build/handoff-power``. For the chip:
   the spine's own cells 12.68 mW (13.45), the block 113.68 mW
   (120.07); full load 189.3 mW (200.3); leakage not above release 1.1's.
   The build's targets of 10% less are missed (``signoff/pending``).
+* The ``pclk`` arcs of the build's top view come earlier than release
+  1.1's: the earliest register's clock-tree arc by 23.2 ps at SS and 12.0
+  ps at FF in the release 1.4 run (``make power-view-clock``). The APB ports
+  are timed on ``pclk`` against budgets of 5 ns each way, so the shift is
+  under 0.5% of either budget; the chip's APB timing should still use the
+  build's view.
 * The top's repair puts no buffers against noise from neighbouring wires
   on the nets into and over the tiles, which release 1.1's repair did
   (5,185 buffers). The sign-off does not check crosstalk, so neither
   release's noise margin on those nets is known; the build's are the more
   exposed.
+
+Second round of the low-power build (release 1.5, in development)
+------------------------------------------------------------------
+
+The build's second round is laid out and judged in development runs at
+this commit but not released: the release run, a clean ``make signoff``
+of the release commit, is still to come, and until then release 1.4's
+views stand. For the chip it changes this (``runs/power_recovery.rst``,
+section Second round):
+
+* Pins, pin order, outline and floorplan stay release 1.1's (the sign-off's
+  ``[frozen]`` check passes at both levels).
+* The tile has a netlist of its own, synthesized for power from the RTL
+  with ``SMX_POWER`` (enables that hold three registers on beats that no
+  output reads), whose digest is in ``release/1.5``. Its outputs are those
+  of the RTL without the define, bit for bit and cycle for cycle. The top's
+  netlist is release 1.1's, as its digest shows.
+* Clock arrival. The tile's mean insertion at SS is 319.9 ps routed and
+  recovered, 6.9 ps later than release 1.1's, within the 10 ps that the
+  top's kept tree allows. The top's port registers see the mean edge 1.0 ps
+  later at SS and 0.3 ps at FF, and the reference pin 0.2 ps later and
+  0.6 ps earlier (``make power-clock-arrival``). The development hand-off
+  view of the top moves the ``clk`` clock-tree arcs at SS by -1.5 ps
+  (earliest) and +19.4 ps (latest) against release 1.1's, and the earliest
+  ``pclk`` arc by -22.8 ps at SS and -11.9 ps at FF (``make
+  power-view-clock``).
+* Power at TT under the workload, by the sign-off's power check in the
+  development runs: the tile 5.409 mW with 0.00774 mW of leakage (SIGNOFF
+  PASS at this commit without the release bars); the block, the spine and
+  full load in ``runs/power_recovery.rst``.
 
 Run
 ---

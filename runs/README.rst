@@ -399,6 +399,43 @@ tile's logs show none.
      - 0
      - 1,162 cells swapped; spine 12.68 mW, block 113.68 mW at TT (release 1.1: 13.45 and 120.07); SIGNOFF OPEN on the power goals
      - `power_recovery <power_recovery.rst>`__
+   * - tile, 1100 low-power build, second round: synthesized for power from
+       the RTL with ``SMX_POWER``, trunk and root on ``BUFx8``/``BUFx12f``,
+       then the leakage recovery from the routed layout
+     - tile
+     - 2
+     - GDS and recovery, its own netlist (21,405 cells)
+     - sign-off +16.7
+     - 0
+     - sign-off +8.6
+     - 0 congested edges
+     - 0
+     - 3,530; 6,624 cells swapped; 5.409 mW at TT (release 1.4: 6.312); SIGNOFF PASS without the bars
+     - `power_recovery <power_recovery.rst>`__
+   * - the same tile sized after routing before its recovery (dropped)
+     - tile
+     - 2
+     - GDS and recovery
+     - +11.5 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0 congested edges
+     - 0
+     - leakage 0.0083937 mW at the sign-off's power check, over its 0.008363 mW
+     - `power_recovery <power_recovery.rst>`__
+   * - top, 1100 low-power build, second round: repeaters by rule on the
+       long nets, setup kept in hand 7 ps, on the recovered tile's views a
+       sizing ECO, then the leakage recovery
+     - top
+     - 2
+     - GDS, sizing and recovery, on release 1.1's placement
+     - sign-off +10.4
+     - 0
+     - sign-off +8.2
+     - 22 congested edges, 3 left over capacity
+     - 0
+     - 4,135; 2,960 cells sized, 1,185 swapped; spine 12.311 mW, block 98.85 mW at TT; SIGNOFF OPEN on the spine's power goal
+     - `power_recovery <power_recovery.rst>`__
 
 .. _grade_1250_trial: grade_1250_trial.rst
 .. _grade_1250_grid: grade_1250_grid.rst

@@ -62,20 +62,20 @@ palmas_smx_power,bench_idle_end_ns,3651.45
 palmas_smx_power,bench_idle_start_ns,2651.55
 palmas_smx_power,bench_latency_cycles,23
 palmas_smx_power,bench_scores_per_cycle,32
-palmas_smx_power,cell_area_um2,4204.03
+palmas_smx_power,cell_area_um2,4134.6
 palmas_smx_power,core_area_um2,6876.51
 palmas_smx_power,die_area_um2,117112
 palmas_smx_power,excepted_endpoints,368
 palmas_smx_power,exceptions,18
-palmas_smx_power,hold_slack_ns,0.00773
+palmas_smx_power,hold_slack_ns,0.008198
 palmas_smx_power,max_delays_ns,10.909
 palmas_smx_power,period_ns,0.909
-palmas_smx_power,power_mw,113.676
-palmas_smx_power,setup_slack_ns,0.011973
-palmas_smx_power,spine_power_mw,12.6779
+palmas_smx_power,power_mw,98.8545
+palmas_smx_power,setup_slack_ns,0.01044
+palmas_smx_power,spine_power_mw,12.3111
 palmas_smx_power,synth_cells,15406
 palmas_smx_power,timed_endpoints,33768
-palmas_smx_power,wire_length_um,529716
+palmas_smx_power,wire_length_um,524686
 smx_tile,bench_cycles,4025
 smx_tile,cell_area_um2,3692.4
 smx_tile,core_area_um2,5962.64
@@ -116,15 +116,15 @@ smx_tile_leakage,synth_cells,22601
 smx_tile_leakage,timed_endpoints,14408
 smx_tile_leakage,wire_length_um,108743
 smx_tile_power,bench_cycles,4025
-smx_tile_power,cell_area_um2,3631.54
+smx_tile_power,cell_area_um2,3530.27
 smx_tile_power,core_area_um2,5962.64
 smx_tile_power,die_area_um2,6153.46
 smx_tile_power,excepted_endpoints,0
 smx_tile_power,exceptions,2
-smx_tile_power,hold_slack_ns,0.010123
+smx_tile_power,hold_slack_ns,0.00862
 smx_tile_power,period_ns,0.909
-smx_tile_power,power_mw,6.31239
-smx_tile_power,setup_slack_ns,0.016459
-smx_tile_power,synth_cells,22601
-smx_tile_power,timed_endpoints,14208
-smx_tile_power,wire_length_um,107271
+smx_tile_power,power_mw,5.40896
+smx_tile_power,setup_slack_ns,0.01669
+smx_tile_power,synth_cells,21405
+smx_tile_power,timed_endpoints,13408
+smx_tile_power,wire_length_um,103426

@@ -45,6 +45,18 @@ open in `signoff/pending` with their causes; every other target of the
 build is met. The release history is in
 [runs/README.rst](runs/README.rst).
 
+The build's second round, to be released as 1.5, is laid out and judged in
+development runs at this commit but **not released**: the tile synthesized
+for power from the RTL with `SMX_POWER`, repeaters by rule on the spine's
+long nets and a sizing ECO of the top after routing
+([runs/power_recovery.rst](runs/power_recovery.rst), section Second
+round). Without the release bars, `smx_tile_power` says **SIGNOFF PASS**
+(tile 5.409 mW, leakage 0.00774 mW) and `palmas_smx_power` **SIGNOFF
+OPEN**: the block draws 98.85 mW and full load 165.1 mW, both met, while
+the spine's own cells draw 12.31 mW against 12.10 mW and stand open in
+`signoff/pending`. The tables below stay release 1.4's until the release
+run.
+
 ## Targets
 
 Every column is the release 1.4 run's figures
