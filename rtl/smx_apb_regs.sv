@@ -30,7 +30,8 @@ module smx_apb_regs
   input  logic                 status_configured,
   input  logic                 status_busy,
   input  logic [31:0]          status_pass_count,
-  output logic                 status_ack
+  output logic                 status_ack,
+  output logic                 apb_active           // out of the APB reset: clears the core side of the status handshake
 );
 
   // REGISTER MAP
@@ -99,6 +100,7 @@ module smx_apb_regs
 
   assign apb_reset  = !presetn_sync;
   assign apb_pready = presetn_sync;
+  assign apb_active = presetn_sync;
 
   // Address bits 1:0 and the upper half of the write data are ignored.
   logic unused_bits;
@@ -114,26 +116,39 @@ module smx_apb_regs
   assign refuse[ERROR_SCALE]   = apb_pwrite && (index == INDEX_SCALE) && (apb_pwdata[14:7] == 8'hFF);
   assign refuse[ERROR_CAP]     = apb_pwrite && (index == INDEX_CAP)
                                  && (apb_pwdata[15] || (apb_pwdata[14:7] == 8'h00) || (apb_pwdata[14:7] >= 8'h85));
-  assign refuse[ERROR_COMMIT]  = commit && (update_pending || config_ack);
+  // The response is formed from the state that the registers take at the
+  // edge that registers it: in a cycle of the APB reset, from their reset
+  // values (the ERROR register clears, so no flag is read and the COMMIT
+  // sees no update waiting and no answer out).
+  assign refuse[ERROR_COMMIT]  = commit && !apb_reset && (update_pending || config_ack);
   assign refuse[ERROR_ADDRESS] = (index > INDEX_ERROR);
 
   always_comb begin
-    case (index)
-      INDEX_CTRL:       read_value = {31'd0, enable};
-      INDEX_STATUS:     read_value = {29'd0, core_busy, core_configured, update_pending || config_ack};
-      INDEX_KEY_LEN:    read_value = {16'd0, key_len};
-      INDEX_SCALE:      read_value = {16'd0, scale};
-      INDEX_CAP:        read_value = {16'd0, cap};
-      INDEX_PASS_COUNT: read_value = pass_count;
-      INDEX_ERROR:      read_value = {27'd0, error};
-      default:          read_value = 32'd0;
-    endcase
+    if (apb_reset) begin
+      case (index)
+        INDEX_KEY_LEN:    read_value = {16'd0, RESET_KEY_LEN};
+        INDEX_SCALE:      read_value = {16'd0, RESET_SCALE};
+        INDEX_CAP:        read_value = {16'd0, RESET_CAP};
+        default:          read_value = 32'd0;
+      endcase
+    end else begin
+      case (index)
+        INDEX_CTRL:       read_value = {31'd0, enable};
+        INDEX_STATUS:     read_value = {29'd0, core_busy, core_configured, update_pending || config_ack};
+        INDEX_KEY_LEN:    read_value = {16'd0, key_len};
+        INDEX_SCALE:      read_value = {16'd0, scale};
+        INDEX_CAP:        read_value = {16'd0, cap};
+        INDEX_PASS_COUNT: read_value = pass_count;
+        INDEX_ERROR:      read_value = {27'd0, error};
+        default:          read_value = 32'd0;
+      endcase
+    end
   end
 
   // RESPONSE
   // Read data and the refusal are registered in every selected cycle, also
-  // during reset, so an access phase that ends in the first cycle after the
-  // reset sees reset values.
+  // in the reset's last cycle, so an access phase that ends in the first
+  // cycle after a reset of any length sees reset values.
   always_ff @(posedge pclk) begin
     if (apb_psel) begin
       apb_prdata  <= apb_pwrite ? 32'd0 : read_value;
