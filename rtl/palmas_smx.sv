@@ -74,6 +74,7 @@ module palmas_smx
   logic                 shadow_enable;
   logic                 status_request;
   logic                 status_ack;
+  logic                 apb_active;
   logic                 status_configured;
   logic                 status_busy;
   logic [31:0]          status_pass_count;
@@ -101,7 +102,8 @@ module palmas_smx
     .status_configured (status_configured),
     .status_busy       (status_busy),
     .status_pass_count (status_pass_count),
-    .status_ack        (status_ack)
+    .status_ack        (status_ack),
+    .apb_active        (apb_active)
   );
 
   // CONFIGURATION CROSSING
@@ -251,6 +253,7 @@ module palmas_smx
   smx_status_sync u_status_sync (
     .clk               (clk),
     .reset             (core_reset),
+    .apb_active        (apb_active),
     .configured        (configured),
     .beat_in           (take),
     .pass_start        (pass_start),

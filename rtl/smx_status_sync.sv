@@ -1,7 +1,8 @@
 // Core side of the status handshake and the status it carries.
 module smx_status_sync (
   input  logic        clk,
-  input  logic        reset,
+  input  logic        reset,            // the core reset: counters only
+  input  logic        apb_active,       // the pclk side is out of its reset (pclk domain)
 
   // CORE EVENTS
   input  logic        configured,
@@ -25,6 +26,8 @@ module smx_status_sync (
   logic        pass_count_carry;
   logic        busy;
   logic        ack_sync;
+  logic        apb_active_sync;
+  logic        handshake_reset;
 
   // COUNTERS
   // The pass count carries into its high half one cycle late, which is
@@ -57,17 +60,30 @@ module smx_status_sync (
   assign busy = (beats_in_flight != '0) || (passes_in_flight != '0);
 
   // HANDSHAKE
-  // A new transfer starts as soon as the last one has closed, so the APB
-  // side also recovers the status soon after its own reset.
+  // The request, the acknowledge synchronizer and the word clear only while
+  // the pclk side is in its own reset, when it can no longer load the word.
+  // A core reset leaves them alone: a transfer under way completes with the
+  // word steady, and the next one carries the counts after the reset. A new
+  // transfer starts as soon as the last one has closed, so the APB side also
+  // recovers the status soon after its own reset.
+  smx_sync u_apb_active_sync (
+    .clk   (clk),
+    .reset (1'b0),
+    .d     (apb_active),
+    .q     (apb_active_sync)
+  );
+
+  assign handshake_reset = !apb_active_sync;
+
   smx_sync u_ack_sync (
     .clk   (clk),
-    .reset (reset),
+    .reset (handshake_reset),
     .d     (status_ack),
     .q     (ack_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (handshake_reset) begin
       status_request <= 1'b0;
     end else if (status_request) begin
       status_request <= !ack_sync;
@@ -77,7 +93,7 @@ module smx_status_sync (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (handshake_reset) begin
       status_configured <= 1'b0;
       status_busy       <= 1'b0;
       status_pass_count <= '0;

@@ -122,9 +122,9 @@ reason = "no writable register field lies above bit 15, and unlisted bits ignore
 # data holds still until the synchronized level is seen.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.update_pending", "u_apb_regs.config_ack", "u_apb_regs.status_ack", "u_config_sync.config_request", "u_status_sync.status_request"]
-gated_by = ["u_reset_stretch.stretch_hold"]
-reason = "handshake levels, each into a two-flop synchronizer of the other clock; the core's synchronizers clear with the stretched core reset"
+from = ["u_apb_regs.update_pending", "u_apb_regs.config_ack", "u_apb_regs.status_ack", "u_config_sync.config_request", "u_status_sync.status_request", "u_apb_regs.u_presetn_sync.q"]
+gated_by = ["u_reset_stretch.stretch_hold", "u_status_sync.u_apb_active_sync.q"]
+reason = "handshake levels, each into a two-flop synchronizer of the other clock; the core's configuration synchronizers clear with the stretched core reset, and the status acknowledge's with the APB reset, which reaches the core side as a level through a synchronizer of its own"
 
 [[crossing]]
 scheme = "qualified"
@@ -134,7 +134,7 @@ reason = "the shadow holds still from COMMIT until the acknowledge, and the core
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_sync.status_pass_count", "u_status_sync.status_configured", "u_status_sync.status_busy"]
-reason = "the core holds the status word from its request until the acknowledge, and the APB side loads it on the synchronized request"
+reason = "the core holds the status word from its request until the acknowledge, also across a core reset, and the APB side loads it on the synchronized request; only the APB reset, in which the APB side loads nothing, clears it"
 
 [[crossing]]
 scheme = "reset"
