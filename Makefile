@@ -47,16 +47,19 @@ endef
 config_part = $(shell { sed '/^\# $(1)$$/,$$d' $(TILE_BASE_CONFIG); \
   $(if $(filter-out $(TILE_BASE_CONFIG),$(TILE_CONFIG)),cat $(TILE_CONFIG);) } | sha256sum | cut -c1-64)
 
-# RELEASE 1.1'S NETLISTS
-# Whenever the 1100 grade is synthesized, its netlist must equal release
-# 1.1's byte for byte, so that a change made for another grade cannot
-# reach the released logic. release_digest(netlist, kind)
+# RELEASED NETLISTS
+# Whenever the 1100 grade is synthesized, its netlist must equal the
+# released one byte for byte, so that a change made for another grade cannot
+# reach the released logic: the tile release 1.1's, the top release 1.5's
+# (the reset mends of smx_apb_regs and smx_status_sync). release_digest(netlist, kind)
 # SMX_POWER changes the tile's RTL alone, so a top synthesized with it on
-# the 1100 grade's tile views must still give release 1.1's netlist.
+# the 1100 grade's tile views must still give the released netlist.
 RELEASE_1_1_DIGESTS = $(CURDIR)/release/1.1/netlists.sha256
+RELEASE_TOP_DIGESTS ?= $(CURDIR)/release/1.5/top_netlists.sha256
 DIGEST_NEUTRAL_DEFINES = SMX_POWER
 release_digest = $(if $(filter-out $(DIGEST_NEUTRAL_DEFINES),$(SYNTH_DEFINES)),echo "netlist digest: a build with $(SYNTH_DEFINES) is not the 1100 grade; not compared",\
-  $(CURDIR)/scripts/netlist_digest.sh $(1) $(2) $(RELEASE_1_1_DIGESTS))
+  $(if $(and $(filter top-%,$(2)),$(TOP_DIGEST_WRITING)),echo "netlist digest: $(2) not compared while its digest is written",\
+  $(CURDIR)/scripts/netlist_digest.sh $(1) $(2) $(if $(filter top-%,$(2)),$(RELEASE_TOP_DIGESTS),$(RELEASE_1_1_DIGESTS))))
 # A build with a netlist of its own names its digest file and kind, which
 # hold whatever its define (the low-power build, flow/grade_power.mk).
 TILE_DIGESTS ?=
@@ -70,6 +73,21 @@ netlist-digest-fault: $(STAMPS)/synth.done
 	! cmp -s $(TILE_BUILD)/synth/smx_tile.v $(TILE_BUILD)/digest_fault.v
 	! scripts/netlist_digest.sh $(TILE_BUILD)/digest_fault.v tile $(RELEASE_1_1_DIGESTS)
 	rm -f $(TILE_BUILD)/digest_fault.v
+
+# The top's digests come from syntheses of their own on the 1100 grade's
+# placed and routed tile (make place-tile and finish-tile first).
+TOP_DIGEST_BUILD = $(CURDIR)/build/top-digest
+.PHONY: top-netlist-digest-write
+top-netlist-digest-write:
+	rm -rf $(TOP_DIGEST_BUILD)
+	for stage in 3_place 6_final; do \
+	  $(MAKE) --no-print-directory top-synth TILE_STAGE=$$stage TOP_BUILD=$(TOP_DIGEST_BUILD)/$$stage TOP_DIGEST_WRITING=1 || exit 1; done
+	mkdir -p $(dir $(RELEASE_TOP_DIGESTS))
+	{ echo "# SHA-256 of the 1100 grade's synthesized top netlists, written by make"; \
+	  echo "# top-netlist-digest-write (Makefile) on the tile's placed and routed views."; \
+	  echo "$$(sha256sum $(TOP_DIGEST_BUILD)/3_place/synth/palmas_smx.v | cut -c1-64)  top-on-placed-tile"; \
+	  echo "$$(sha256sum $(TOP_DIGEST_BUILD)/6_final/synth/palmas_smx.v | cut -c1-64)  top-on-routed-tile"; } > $(RELEASE_TOP_DIGESTS)
+	cat $(RELEASE_TOP_DIGESTS)
 
 # SYNTHESIS
 $(STAMPS)/synth.sum: FORCE
