@@ -308,7 +308,10 @@ Clocks
 The two clocks are asynchronous. Only the reset synchronizers and the two
 four-phase handshakes (configuration and status) cross between them, and
 the constraints bound every path between the clocks by one core period
-(909 ps) with no hold check. Both clocks are timed with 27 ps of setup and
+(909 ps) with no hold check. The crossings need ``clk`` to run at least five
+times as fast as ``pclk`` (eleven times at 909 ps against 10 ns). Either
+clock may stop in its low phase while its reset is released, and the
+handshakes wait for it. Both clocks are timed with 27 ps of setup and
 10 ps of hold uncertainty and 5% derates. Every input, the clock pins
 included, is timed as driven by a ``BUFx2_ASAP7_75t_R``.
 
@@ -546,10 +549,9 @@ Resets
 Both resets are active low and asynchronous at the pins. Each passes a
 two-flop synchronizer in its own domain, and every register behind it resets
 synchronously. The resets act only on clock edges, so each clock must run
-while its reset is low, and a pulse must span at least one rising edge of
-its clock to be seen. The chip can assert and release either reset at any
-time and in any order, and a core reset of one ``clk`` cycle is enough
-(Palmas-SMX interface, section Resets).
+while its reset is low. ``rst_n`` and ``presetn`` must stay low for at least
+two periods of their own clock. The chip can assert and release either
+reset at any time and in any order (Palmas-SMX interface, section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -582,10 +584,11 @@ time and in any order, and a core reset of one ``clk`` cycle is enough
      - ``apb_pready``. No APB transfer completes.
    * - Cleared
      - pipelines, FIFOs, the sequencer, the stall, the core's copy of the
-       configuration and the core side of both handshakes. Beats in
-       flight are lost.
+       configuration and the core side of the configuration handshake.
+       Beats in flight are lost.
      - the APB registers, the shadow, ERROR, UPDATE_PENDING and the APB
-       side of both handshakes
+       side of both handshakes, and a few ``clk`` cycles later the core
+       side of the status handshake
    * - Not reset
      - ``prob_data``, ``prob_first``, ``prob_last``, ``stat_data`` and
        ``stat_kind`` load with their beat or word, so they are valid only

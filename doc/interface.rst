@@ -185,8 +185,8 @@ Each beat carries column ``c`` of a pass for every row: ``p = exp(s' - m')``
 rounded to OCP FP8 E4M3, where ``s'`` is the capped score and ``m'`` the row's
 running maximum after the block of column ``c``. A masked column gives
 ``0x00``. A pass gives exactly ``16B`` beats. ``prob_first`` marks column 0
-and ``prob_last`` marks column ``16B - 1``; both are high on the one beat of a
-one-block pass. A beat is taken when ``prob_valid`` and ``prob_ready`` are
+and ``prob_last`` marks column ``16B - 1``, so a one-block pass has them on
+its first and sixteenth beats. A beat is taken when ``prob_valid`` and ``prob_ready`` are
 both high. ``prob_valid``, ``prob_data`` and the framing bits hold still while
 ``prob_valid`` is high and ``prob_ready`` is low. ``prob_ready`` may change in
 any cycle, and ``prob_valid`` does not wait for it.
@@ -215,8 +215,9 @@ which ``stat_valid`` is high. Three kinds of word exist.
 
 For each pass the statistics stream carries, in this order, the ``B``
 rescale words in block order, then the high sum word, then the low sum
-word. No other word comes between the two sum words; they are in
-consecutive cycles unless a stall falls between them. The words of one pass all come before any word of the
+word. No other word comes between the two sum words. They are in
+consecutive cycles unless a stall falls between them, which needs
+``prob_ready`` low in one of the 16 cycles before the high word. The words of one pass all come before any word of the
 next pass.
 
 Order between the streams
@@ -236,12 +237,14 @@ The probability FIFO and the statistics FIFO sit in the top's east stage.
 When the free entries of the probability FIFO fall to the number of beats
 that can still be in flight, the top raises its stall. Every lane and the
 west stage then stop in the same cycle, and ``score_ready`` falls at most
-two beats later. When entries free again the stall falls, and the lanes
+two beats later. How many beats the west port takes after ``prob_ready``
+falls depends on the beats in flight and is free. When entries free again the stall falls, and the lanes
 resume with no lost or repeated beat on either stream. With ``prob_ready``
 held high the stall never rises, and a sustained workload moves ``N`` scores
 per cycle with passes back to back. The FIFO depth is chosen so that the
 probability port never shows ``prob_valid`` low while ``prob_ready`` is high
-and beats remain in the lanes, except in the first cycles of a pass's
+and beats remain in the lanes while the score port is offered a beat in
+every cycle, except in the first cycles of a pass's
 latency.
 
 Register map
@@ -280,7 +283,8 @@ while ``presetn`` is in effect, so every transfer takes two ``pclk`` cycles.
      - a commit is not yet taken by the core, or the answer to a
        configuration request is still acknowledged. This includes the
        request that the core makes when it leaves its own reset, so the bit
-       also reads 1 for a few ``pclk`` cycles after each core reset.
+       also reads 1 after each core reset. It clears at most 12 ``pclk``
+       cycles after a COMMIT, or after ``rst_n`` rises, while the core runs.
    * - 
      - 
      - 1 CORE_CONFIGURED
@@ -371,8 +375,8 @@ Configuration transfer
 ----------------------
 
 Writes to KEY_LEN, SCALE, CAP and CTRL.ENABLE change only the APB
-registers. A write of CTRL with COMMIT set copies them into a shadow and
-sets UPDATE_PENDING. The core asks for the shadow by a four-phase request
+registers. A write of CTRL with COMMIT set copies KEY_LEN, SCALE, CAP and the
+ENABLE bit of the same write into a shadow and sets UPDATE_PENDING. The core asks for the shadow by a four-phase request
 and acknowledge that it starts, at every exit from its own reset and
 whenever its synchronized copy of UPDATE_PENDING is high. The APB side
 answers from the shadow, with a FRESH bit that is UPDATE_PENDING at the
@@ -388,31 +392,37 @@ lanes are empty: it holds ``score_ready`` low from the boundary until the
 last beat of the previous pass has left the cap multiply, then switches
 KEY_LEN, SCALE, CAP and ENABLE together. Every beat of a pass is therefore
 computed with one configuration. When no update is waiting the boundary
-costs nothing.
+costs nothing. A pass that starts after STATUS first reads UPDATE_PENDING
+clear following a COMMIT runs on the committed configuration. One that
+starts between the COMMIT and that read may run on either.
 
 Status transfer
 ---------------
 
 The core sends its status (configured, busy, pass count) to the APB side by
 the same kind of four-phase handshake. A new transfer starts as soon as the
-last one has closed, so transfers run all the time and the APB side has the
-status again a few cycles after its own reset. STATUS bits 1 and 2 and
-PASS_COUNT show the last status taken, so they trail the core by a few
-``pclk`` cycles. PASS_COUNT counts from the core's last reset.
+last one has closed, so transfers run all the time. STATUS bits 1 and 2 and
+PASS_COUNT show the last status taken, so they trail the core by at most 15
+``pclk`` cycles, also after an APB reset. PASS_COUNT counts from the core's
+last reset. A core reset lets a transfer under way complete, and the next
+one carries the counts after the reset. While the core is in reset they show
+either the core's reset state (0) or the last status taken before the
+reset; which of the two is free.
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are asynchronous at the pins and act
 synchronously inside, each through a two-flop synchronizer in its own
-domain.
+domain. ``rst_n`` and ``presetn`` must stay low for at least two periods of
+their own clock.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
      - Outcome
-   * - ``rst_n`` low (any length, even one cycle)
+   * - ``rst_n`` low
      - within 3 ``clk`` cycles ``score_ready``, ``prob_valid`` and
        ``stat_valid`` fall and stay low for at least 8 cycles after the pin
        rises. Pipelines, FIFOs, the sequencer, the stall and the core's copy
@@ -424,9 +434,11 @@ domain.
        a new pass.
    * - ``presetn`` low
      - the APB registers, shadow, ERROR and UPDATE_PENDING return to their
-       reset values, and no APB transfer completes while it lasts. The core
-       keeps running on the configuration it holds, and drops any answer to
-       a request that was raised before the reset.
+       reset values, and no APB transfer completes while it lasts. A core
+       that holds a configuration keeps running on it and drops an answer
+       to a request raised before the reset. A core that holds none, after
+       its own reset, takes the answer, which then carries the reset values
+       with ENABLE clear.
    * - end of an APB reset
      - an access in the first ``pclk`` cycle after ``presetn`` rises (as
        seen through the synchronizer) completes normally and sees reset
