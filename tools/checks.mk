@@ -9,7 +9,7 @@ GATE_MODELS = $(CHECKS_BUILD)/cells
 sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads $(CHECK_THREADS) \
   --build-threads $(CHECK_THREADS) --cache $(CHECKS_BUILD)/sim_cache $(4) > $(3) 2>&1
 
-.PHONY: scan-shift-tile scan-shift-tile-fault scan-shift-top reset-sim reset-sim-fault
+.PHONY: scan-shift-tile scan-shift-tile-fault scan-shift-top reset-sim reset-sim-fault crossing-sim crossing-sim-fault
 
 # GATE MODELS
 # The kit's models at every threshold voltage, with a delay on flop outputs.
@@ -125,3 +125,15 @@ reset-sim-fault:
 	! $(call reset_sim,$(RESET_FAULT))
 	grep -E 'unknown|RESET|[0-9]+ clk' $(RESET_FAULT)/sim.log
 	grep -q 'RESET FAIL' $(RESET_FAULT)/sim.log
+
+# CROSSINGS UNDER RESETS
+# Short resets of one domain swept across the configuration and status
+# transfers at several clock ratios. The faults clear the status handshake
+# with the core reset again, and lower the latency bounds below what the
+# run measures.
+crossing-sim:
+	tools/crossing_sim.sh $(CHECKS_BUILD)/crossing
+
+crossing-sim-fault:
+	tools/crossing_sim.sh --fault $(CHECKS_BUILD)/crossing-fault
+	tools/crossing_sim.sh --bound-fault $(CHECKS_BUILD)/crossing-bound-fault
