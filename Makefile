@@ -331,11 +331,11 @@ ci-layout-1250:
 	$(MAKE) --no-print-directory tile $(GRADE_1250)
 
 ci-layout:
-	$(MAKE) --no-print-directory tile reset-sim
+	$(MAKE) --no-print-directory tile reset-sim crossing-sim
 	$(MAKE) --no-print-directory top-views top-synth equiv-top top-place top-placed-def top-early-placed
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top
 
-ci-faults: slice-report-tile-fault check-floorplan-tile-fault scan-shift-tile-fault reset-sim-fault \
+ci-faults: slice-report-tile-fault check-floorplan-tile-fault scan-shift-tile-fault reset-sim-fault crossing-sim-fault \
   flat-timing-ss-fault vt-share-fault utilization-fault equiv-top-fault netlist-digest-fault
 
 # FULL SIGN-OFF
@@ -368,7 +368,7 @@ SIGNOFF_STEPS_1100 = \
   "tile sign-off:signoff run signoff/smx_tile_leakage.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD_RUN)" \
   "top sign-off:signoff run signoff/palmas_smx_leakage.toml $(SIGNOFF_RELEASE) -j $(CI_JOBS) $(SIGNOFF_RECORD_RUN)" \
   "scan shift:$(MAKE) --no-print-directory scan-shift-tile scan-shift-top SCAN_STAGE=6_final SCAN_VARIANT=leakage" \
-  "reset simulation:$(MAKE) --no-print-directory reset-sim" \
+  "reset simulation:$(MAKE) --no-print-directory reset-sim crossing-sim crossing-sim-fault" \
   "own checks:$(MAKE) --no-print-directory $(OWN_ROUTED_CHECKS) OWN_STAGE=leakage" \
   "own checks' faults:$(MAKE) --no-print-directory $(addsuffix -fault,$(OWN_ROUTED_CHECKS)) OWN_STAGE=leakage" \
   "utilization:$(MAKE) --no-print-directory utilization utilization-fault" \
