@@ -153,7 +153,11 @@ Runs
        rises and sees reset values. ``presetn`` swept from 0 to 40 ``pclk``
        cycles after a COMMIT, 55 times. Every pass must match the old or the
        new configuration, never the reset values, and a commit followed by
-       30 cycles or more must be taken.
+       30 cycles or more must be taken. Last, ``presetn`` low across one
+       ``pclk`` edge, so that the APB side is in reset for one cycle: the
+       first access after it, a read of KEY_LEN, of STATUS, or a COMMIT
+       while an update waits and the core is held in reset, must see reset
+       values and be accepted.
      - R5, S2
    * - ``apb_errors``
      - Reset values, boundary values, every refused write (KEY_LEN 0, SCALE
@@ -330,6 +334,95 @@ The check sees only outputs. A register whose unknown value stays inside
 while the streams are idle passes it. The east stage's FIFO level is such a
 register. Without its reset the stall is unknown, but every valid stays low,
 so no output shows it.
+
+Crossings under short resets
+----------------------------
+
+``tests/crossing/crossing_tb.sv`` wires the register file, the two core
+sides of the handshakes and the two reset synchronizers as ``palmas_smx``
+does, and drives the core's events from the testbench. It sweeps short
+resets of one domain across the transfers and checks two rules on every
+transfer:
+
+* at each ``pclk`` edge at which the APB side loads the status word, the
+  word has not changed since ``status_request`` rose nor within one
+  ``clk`` period before the edge;
+* at each ``clk`` edge at which the core takes the configuration, the
+  shadow and its FRESH bit have not changed since ``config_ack`` rose nor
+  within one ``clk`` period before the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - Reset
+     - Points
+   * - 1
+     - ``rst_n`` across two ``clk`` edges, its start swept over the 40 ns
+       after ``status_request`` rises, in 37 ps steps
+     - 1,081
+   * - 2
+     - ``rst_n`` of five ``clk`` periods, swept the same way
+     - 1,081
+   * - 3a, 3b
+     - ``rst_n`` across a configuration transfer, with the core holding a
+       configuration and just out of its own reset
+     - 1,081 each
+   * - 4a to 4d
+     - ``presetn`` across one and two ``pclk`` edges (two and three at the
+       slower ratios), over a status and over a configuration transfer
+     - 1,757 and 1,081
+   * - 5
+     - a COMMIT, a core reset and an APB reset in turn, each at a
+       different delay after a ``pclk`` edge
+     - 600
+
+Every sweep runs at five clock settings: ``clk`` at 909 ps, 2.0 ns and
+1.37 ns, the first two with ``pclk`` at 10 ns and at 10.006 ns, so that the
+phase between the clocks drifts. The run also measures, and checks against
+the interface note's bounds, how many ``pclk`` cycles the status fields
+trail the core (15), how long UPDATE_PENDING reads 1 after a COMMIT and
+after ``rst_n`` rises (12), and how long the status takes to come back
+after an APB reset (15). ``make crossing-sim`` runs it, and a run fails on
+any violation, on a sweep that saw no load or take, or on a bound.
+
+.. figure-source: build/checks/crossing/sim.log lines "sweep", "latency" and "CROSSING" of the run at commit c2a8ebd
+
+.. list-table:: Run at 909 ps and 10 ns, RTL before and after the status mend
+   :header-rows: 1
+
+   * - Sweep
+     - Before: loads, violations
+     - After: loads, violations
+   * - 1
+     - 4,080, 294 (71 within 909 ps, closest 2 ps)
+     - 2,637, 0 (closest change 27.3 ns before a load)
+   * - 2
+     - 4,041, 371
+     - 2,710, 0
+   * - 3a, 3b
+     - status 243 and 1,225 violations, configuration none
+     - 0 and 0
+   * - 4a to 4d
+     - 0
+     - 0
+
+The largest latencies measured over the five settings are 9 ``pclk``
+cycles for the status fields, 6 after a COMMIT, 9 after ``rst_n`` rises
+and 3 after an APB reset. ``make crossing-sim-fault`` runs two faults,
+which CI runs too: a copy of ``smx_status_sync.sv`` whose status
+handshake clears with the core reset again fails every setting, and each
+latency bound lowered to 2 fails on its own.
+
+The test has no delays and no metastability, so a first stage that
+resolves late is not modelled. The handshakes lock their own phase, so even
+with the drifting ``pclk`` the time from request to load varies only within
+about one ``clk`` period, and at exactly a ratio of 5 not at all. Neither
+clock stops, only one domain is reset at a time, and the pass counter's
+carry into its upper half is not reached. The configuration rule's "since
+the acknowledge" part has not been seen to fail on a fault, only its one
+period part, and a core that takes a stale answer is not caught, since the
+test judges whether words hold still and not what they mean.
 
 The tile's testbench
 --------------------
