@@ -111,7 +111,7 @@ def main():
             "The tile has a netlist of its own, synthesized for power from the RTL with SMX_POWER (its",
             "digest in release/1.5), and was laid out again (no buffer behind its clock gates but where",
             "their edge needed one, placement and repair priced by the workload's power); the top keeps",
-            "release 1.1's netlist, placement and clock tree, with the buffers behind the spine's clock",
+            "the 1100 grade's netlist, placement and clock tree, with the buffers behind the spine's clock",
             "gates taken out, one buffer at the tree's root that keeps the registers' arrival, repeaters",
             "by rule on the long nets into and out of the tiles, and a sizing ECO after routing. Both",
             "went through the leakage recovery (flow/eco/vt_swap.tcl); the views are written from the",
@@ -119,16 +119,23 @@ def main():
         ]
     elif args.grade == "1250":
         lines += [
-            "Release 1.2 is the 1250 grade, a drop-in for release 1.1 with the same pins, outline",
+            "The 1250 grade (first released as 1.2) is a drop-in for release 1.1 with the same pins, outline",
             "and floorplan, built from the RTL with the define SMX_GRADE_1250. Its routed layout",
             "went through the grade's leakage recovery (SLVT to LVT, then LVT to RVT, where timing",
             "allowed; flow/eco/vt_swap.tcl), and the views are written from the swapped databases.",
         ]
     elif args.variant == "leakage":
         lines += [
-            "Release 1.1 is release 1.0's routed layout after the leakage ECO: LVT cells swapped for",
-            "their RVT twins of the same footprint where timing allowed (flow/eco/vt_swap.tcl). No cell",
-            "moved and no wire changed; the views are written from the swapped databases.",
+            "The 1100 grade is laid out as release 1.0 and then goes through release 1.1's leakage ECO:",
+            "LVT cells swapped for their RVT twins of the same footprint where timing allowed",
+            "(flow/eco/vt_swap.tcl). No cell moved and no wire changed; the views are written from the",
+            "swapped databases.",
+        ]
+    if args.release not in ("1.0", "1.1", "1.2", "1.3", "1.4"):
+        lines += [
+            "Since release 1.5 every build's top carries the reset mends of smx_apb_regs (the APB",
+            "response after a one-cycle APB reset) and smx_status_sync (the status handshake kept",
+            "through a core reset); the tiles are unchanged.",
         ]
     lines += [
         "",
