@@ -39,6 +39,12 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_edges.tcl
 export PDN_EDGE_CLEAR = 3
 
+# PINS
+# Every pin stands where release 1.1's abstract has it. The pin placer put
+# a changed netlist's east pins on other tracks, which the chip's drop-in
+# rule does not allow.
+export PIN_LEF = $(PROJECT_ROOT)/release/1.1/palmas_smx.lef
+
 # SCAN SWAP
 # Chains are stitched by a later step; until then the scan inputs stay open.
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl

@@ -9,7 +9,7 @@ TOP_RTL ?= $(PROJECT_ROOT)/rtl/smx_pkg.sv $(PROJECT_ROOT)/rtl/smx_arith_pkg.sv \
   $(sort $(filter-out %/smx_pkg.sv %/smx_arith_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*_pkg.sv))) \
   $(sort $(filter-out %_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 TOP_CONFIG ?= $(TOP_FLOW_DIR)/config.mk
-TOP_PIN_INPUTS ?=
+TOP_PIN_INPUTS ?= $(PROJECT_ROOT)/release/1.1/palmas_smx.lef $(PROJECT_ROOT)/flow/scripts/pins_from_lef.tcl
 TOP_SDC ?= $(PROJECT_ROOT)/constraints/palmas_smx_func.sdc
 TOP_SDC_SHIFT ?= $(PROJECT_ROOT)/constraints/palmas_smx_shift.sdc
 
