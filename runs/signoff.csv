@@ -24,58 +24,58 @@ palmas_smx_1250,bench_idle_end_ns,3264.8
 palmas_smx_1250,bench_idle_start_ns,2384.8
 palmas_smx_1250,bench_latency_cycles,23
 palmas_smx_1250,bench_scores_per_cycle,32
-palmas_smx_1250,cell_area_um2,4487.29
+palmas_smx_1250,cell_area_um2,4496.89
 palmas_smx_1250,core_area_um2,6876.51
 palmas_smx_1250,die_area_um2,117112
-palmas_smx_1250,excepted_endpoints,368
+palmas_smx_1250,excepted_endpoints,372
 palmas_smx_1250,exceptions,18
-palmas_smx_1250,hold_slack_ns,0.007628
+palmas_smx_1250,hold_slack_ns,0.00827
 palmas_smx_1250,max_delays_ns,10.8
 palmas_smx_1250,period_ns,0.8
-palmas_smx_1250,power_mw,140.569
-palmas_smx_1250,setup_slack_ns,0.004947
-palmas_smx_1250,synth_cells,15423
-palmas_smx_1250,timed_endpoints,33768
-palmas_smx_1250,wire_length_um,538092
+palmas_smx_1250,power_mw,140.667
+palmas_smx_1250,setup_slack_ns,0.009047
+palmas_smx_1250,synth_cells,15439
+palmas_smx_1250,timed_endpoints,33776
+palmas_smx_1250,wire_length_um,540493
 palmas_smx_leakage,bench_busy_end_ns,2438.39
 palmas_smx_leakage,bench_busy_start_ns,379.508
-palmas_smx_leakage,bench_idle_end_ns,3651.45
-palmas_smx_leakage,bench_idle_start_ns,2651.55
+palmas_smx_leakage,bench_idle_end_ns,3711.45
+palmas_smx_leakage,bench_idle_start_ns,2711.55
 palmas_smx_leakage,bench_latency_cycles,23
 palmas_smx_leakage,bench_scores_per_cycle,32
-palmas_smx_leakage,cell_area_um2,4511.33
+palmas_smx_leakage,cell_area_um2,4508.52
 palmas_smx_leakage,core_area_um2,6876.51
 palmas_smx_leakage,die_area_um2,117112
-palmas_smx_leakage,excepted_endpoints,368
+palmas_smx_leakage,excepted_endpoints,372
 palmas_smx_leakage,exceptions,18
-palmas_smx_leakage,hold_slack_ns,0.006758
+palmas_smx_leakage,hold_slack_ns,0.008251
 palmas_smx_leakage,max_delays_ns,10.909
 palmas_smx_leakage,period_ns,0.909
-palmas_smx_leakage,power_mw,120.067
-palmas_smx_leakage,setup_slack_ns,0.016267
-palmas_smx_leakage,synth_cells,15406
-palmas_smx_leakage,timed_endpoints,33768
-palmas_smx_leakage,wire_length_um,540597
+palmas_smx_leakage,power_mw,119.997
+palmas_smx_leakage,setup_slack_ns,0.027205
+palmas_smx_leakage,synth_cells,15419
+palmas_smx_leakage,timed_endpoints,33776
+palmas_smx_leakage,wire_length_um,535430
 palmas_smx_power,bench_busy_end_ns,2438.39
 palmas_smx_power,bench_busy_start_ns,379.508
-palmas_smx_power,bench_idle_end_ns,3651.45
-palmas_smx_power,bench_idle_start_ns,2651.55
+palmas_smx_power,bench_idle_end_ns,3711.45
+palmas_smx_power,bench_idle_start_ns,2711.55
 palmas_smx_power,bench_latency_cycles,23
 palmas_smx_power,bench_scores_per_cycle,32
-palmas_smx_power,cell_area_um2,4134.6
+palmas_smx_power,cell_area_um2,4101.27
 palmas_smx_power,core_area_um2,6876.51
 palmas_smx_power,die_area_um2,117112
-palmas_smx_power,excepted_endpoints,368
+palmas_smx_power,excepted_endpoints,372
 palmas_smx_power,exceptions,18
-palmas_smx_power,hold_slack_ns,0.008198
+palmas_smx_power,hold_slack_ns,0.010409
 palmas_smx_power,max_delays_ns,10.909
 palmas_smx_power,period_ns,0.909
-palmas_smx_power,power_mw,98.8545
-palmas_smx_power,setup_slack_ns,0.01044
-palmas_smx_power,spine_power_mw,12.3111
-palmas_smx_power,synth_cells,15406
-palmas_smx_power,timed_endpoints,33768
-palmas_smx_power,wire_length_um,524686
+palmas_smx_power,power_mw,98.6132
+palmas_smx_power,setup_slack_ns,0.017224
+palmas_smx_power,spine_power_mw,12.0699
+palmas_smx_power,synth_cells,15419
+palmas_smx_power,timed_endpoints,33776
+palmas_smx_power,wire_length_um,520809
 smx_tile,bench_cycles,4025
 smx_tile,cell_area_um2,3692.4
 smx_tile,core_area_um2,5962.64
