@@ -154,8 +154,9 @@ described in the verification note.
      - medium
      - Release 1.1's LEFs are committed as the chip's contract
        (``release/1.1``) and compared with the rebuilt ones. The 1100
-       grade's synthesized netlists keep release 1.1's digests, checked
-       whenever make synthesizes them. The grade's ``[frozen]`` check
+       grade's synthesized netlists keep their released digests (the
+       tile's of release 1.1, the top's of release 1.5, which mended the
+       top's RTL), checked whenever make synthesizes them. The grade's ``[frozen]`` check
        compares with the rebuilt release 1.1 DEF.
      - ``[[rebuilt]]`` in ``smx_tile_leakage`` and ``palmas_smx_leakage``,
        the digest check in CI and ``make signoff`` with its fault run
@@ -228,7 +229,7 @@ described in the verification note.
        and for power, with a digest of its own (``release/1.5``); CI takes
        that tile through placement with its equivalence proofs and
        ``--early``, and runs ``--early`` on the build's top configuration.
-       The top's netlist keeps release 1.1's digest.
+       The top's netlist keeps the 1100 grade's digest (release 1.5's).
      - ``make ci-layout-power`` and ``make ci-early-top-power`` in CI, the
        lane tests run with and without the define, and the digest checks
        of both levels with their fault run.
