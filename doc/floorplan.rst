@@ -187,6 +187,13 @@ Power
   stacks down to the spine's rails are taken off (``pdn_edges.tcl``), so
   that they do not cut the stream pins' tracks next to the pins. The rails
   take their supply from the other straps.
+* Each end of the spine gets a strap of the net whose rails would
+  otherwise run 14.3 um to the edge from its first stack, 5 um from the
+  die edge with its stack from M2 to M9 (``PDN_END_STACK``). The rows'
+  ends hold the clock root buffer and the score inputs' buffers, whose
+  current made the west end the worst point of the drop
+  (``runs/grade_1250_grid.rst``). Every build has these stacks from
+  release 1.5.
 
 For the static drop, the supplies are fed at the chip's bumps: a 25 um
 checkerboard of 16 um pads centred on the die, VDD and VSS alternating, so
@@ -740,9 +747,8 @@ are the grade's own.
 * Flavours. Synthesis maps to LVT and RVT as in the 1100 grade. The layout
   flow's repair may use SLVT, and the leakage recovery swaps SLVT to LVT
   and then LVT to RVT where timing allows (``runs/grade_1250_recovery.rst``).
-* Grid. The ends of the spine get a strap of the net whose rails had none
-  within 14.3 um, 5 um from each die edge with its stack from M2 to M9
-  (``runs/grade_1250_grid.rst``). The rest of the grid is the 1100 grade's.
+* Grid. The 1100 grade's, with the stacks at the spine's ends, which the
+  grade needed first (``runs/grade_1250_grid.rst``).
 
 Port budgets at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~
