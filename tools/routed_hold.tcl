@@ -7,7 +7,7 @@
 # count from the register nearest the mean clock arrival, which the
 # sign-off picks on extracted wires; so the SDC is read again once the
 # wires are extracted, and the repair runs a second time on that pick.
-foreach name {ROUTED_HOLD_MARGIN ROUTED_SETUP_MARGIN TOP_SDC} {
+foreach name {ROUTED_HOLD_MARGIN ROUTED_SETUP_MARGIN ROUTED_LIMIT_MARGIN TOP_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "routed_hold.tcl: $name is not set"
   }
@@ -17,5 +17,6 @@ foreach round {1 2} {
   source $::env(TOP_SDC)
   repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_SETUP_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -design_args [list -slew_margin $::env(ROUTED_LIMIT_MARGIN) -cap_margin $::env(ROUTED_LIMIT_MARGIN)] \
     -route_args {-droute_end_iter 64 -droute_time_limit 900 -verbose 1}
 }
