@@ -187,13 +187,19 @@ Power
   stacks down to the spine's rails are taken off (``pdn_edges.tcl``), so
   that they do not cut the stream pins' tracks next to the pins. The rails
   take their supply from the other straps.
-* Each end of the spine gets a strap of the net whose rails would
-  otherwise run 14.3 um to the edge from its first stack, 5 um from the
-  die edge with its stack from M2 to M9 (``PDN_END_STACK``). The rows'
+* In the 1250 grade and the low-power build, each end of the spine gets a
+  strap of the net whose rails would otherwise run 14.3 um to the edge
+  from its first stack, 5 um from the die edge with its stack from M2 to
+  M9 (``PDN_END_STACK``, ``flow/scripts/pdn_end_stacks.tcl``). The rows'
   ends hold the clock root buffer and the score inputs' buffers, whose
   current made the west end the worst point of the drop
-  (``runs/grade_1250_grid.rst``). Every build has these stacks from
-  release 1.5.
+  (``runs/grade_1250_grid.rst``). The low-power build adds them to the
+  1100 grade's placed top before its global route. The 1100 grade's grid
+  has none: in a trial with them, the net from a clock gate to the buffer
+  of six west skid registers was routed 32 um for 4 um between the cells,
+  which put those registers 60.8 ps after the mean arrival at the
+  sign-off, over the 45.45 ps allowed; why the router went round was not
+  traced.
 
 For the static drop, the supplies are fed at the chip's bumps: a 25 um
 checkerboard of 16 um pads centred on the die, VDD and VSS alternating, so
@@ -747,8 +753,8 @@ are the grade's own.
 * Flavours. Synthesis maps to LVT and RVT as in the 1100 grade. The layout
   flow's repair may use SLVT, and the leakage recovery swaps SLVT to LVT
   and then LVT to RVT where timing allows (``runs/grade_1250_recovery.rst``).
-* Grid. The 1100 grade's, with the stacks at the spine's ends, which the
-  grade needed first (``runs/grade_1250_grid.rst``).
+* Grid. The 1100 grade's, with the stacks at the spine's ends
+  (``runs/grade_1250_grid.rst``).
 
 Port budgets at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -40,7 +40,7 @@ POWER_TILE_HOOKS = $(addprefix $(CURDIR)/flow/,scripts/gate_buffers.tcl scripts/
   scripts/power_repair_args.tcl scripts/gate_merge.tcl $(addprefix smx_tile_power/,post_cts.tcl pre_grt.tcl pre_gpl.tcl \
   pre_resize.tcl pre_cts.tcl)) $(addprefix $(CURDIR)/tools/,power_parts.tcl power_pricing.tcl) \
   $(POWER_BUILD_DIR)/tile/tile_ports.vcd
-POWER_TOP_HOOKS = $(CURDIR)/flow/scripts/gate_buffers.tcl $(addprefix $(CURDIR)/flow/palmas_smx_power/,pre_grt.tcl \
+POWER_TOP_HOOKS = $(CURDIR)/flow/scripts/gate_buffers.tcl $(CURDIR)/flow/scripts/pdn_end_stacks.tcl $(addprefix $(CURDIR)/flow/palmas_smx_power/,pre_grt.tcl \
   repeaters.tcl post_drt.tcl) $(addprefix $(CURDIR)/tools/,power_parts.tcl routed_hold.tcl)
 
 POWER_GRADE = $(call power_settings,$(POWER_BUILD_DIR))

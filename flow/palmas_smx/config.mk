@@ -39,13 +39,6 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_edges.tcl
 export PDN_EDGE_CLEAR = 3
 
-# The rails at the west end of the spine drop the most, along the 14.3 um
-# from the first inner stack of their net to the die edge, under the clock
-# root buffer and the score inputs' buffers. A stack 5 um from each edge
-# shortens that run (runs/grade_1250_grid.rst). The 1250 grade needed it
-# first; the low-power build, on this grid, read 3.12% at that row end.
-export PDN_END_STACK = 5
-
 # PINS
 # Every pin stands where release 1.1's abstract has it. The pin placer put
 # a changed netlist's east pins on other tracks, which the chip's drop-in

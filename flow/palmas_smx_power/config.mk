@@ -26,6 +26,9 @@ export PIN_LEF = $(PROJECT_ROOT)/release/1.1/palmas_smx.lef
 #   sign-off extractor's higher reading of the long bus nets (up to 19%,
 #   runs/grade_1250_correlation.rst).
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/palmas_smx_power/pre_grt.tcl
+export PDN_END_STACK = 5
+export PDN_END_STACKS_TCL = $(PROJECT_ROOT)/flow/scripts/pdn_end_stacks.tcl
+export SPINE_GEOMETRY = $(PROJECT_ROOT)/build/top-flow/orfs/objects/asap7/palmas_smx/base/spine_geometry.tcl
 export BASE_PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/palmas_smx_power/repeaters.tcl
 export GATE_BUFFERS_TCL = $(PROJECT_ROOT)/flow/scripts/gate_buffers.tcl
 export POWER_PARTS_TCL = $(PROJECT_ROOT)/tools/power_parts.tcl
@@ -70,3 +73,7 @@ export BASE_POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_eco.tcl
 export ROUTED_HOLD_TCL = $(PROJECT_ROOT)/tools/routed_hold.tcl
 export ROUTED_HOLD_MARGIN = 8
 export ROUTED_SETUP_MARGIN = 7
+# Slew and capacitance keep 19% in hand there too, as in the recovery: a
+# hold delay cell left to drive an output port's 41 um of wire read
+# 0.3214 ns of slew at the sign-off, over its 0.32 ns limit.
+export ROUTED_LIMIT_MARGIN = 19

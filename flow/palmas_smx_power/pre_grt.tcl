@@ -3,6 +3,15 @@
 # so that the chip's tree, balanced to release 1.1's edge at the block's
 # registers, still meets them. On that database, before the global route:
 
+# 0. Stacks at the ends of the spine (flow/scripts/pdn_end_stacks.tcl,
+# PDN_END_STACK), on the 1100 grade's grid, which has none: on the mended
+# netlist's placement the build read 3.12% of static drop on VSS at the west
+# end of the spine (clkbuf_0_clk, row 140.94 um), the row end that the 1250
+# grade's grid record traced to the 14.3 um of rail from the first inner
+# stack. The 1100 grade's spine geometry comes with its layout.
+source $::env(SPINE_GEOMETRY)
+source $::env(PDN_END_STACKS_TCL)
+
 # 1. The router's parts of the build (POWER_PARTS_TCL): no buffers against
 # noise on the nets into and over the tiles, which no limit of the sign-off
 # asks for (release 1.1: 5,185 at its global route). Slew and capacitance
