@@ -33,10 +33,12 @@ export BASE_PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/palmas_smx_power/repeate
 export GATE_BUFFERS_TCL = $(PROJECT_ROOT)/flow/scripts/gate_buffers.tcl
 export POWER_PARTS_TCL = $(PROJECT_ROOT)/tools/power_parts.tcl
 export CLOCK_GATE_PATTERN = clockgate$$_*
-# Where a gate's edge at its registers would come slower than 70 ps at SS
-# (about 45 ps at TT, against the sign-off's 60 ps), it keeps a buffer: at
-# 80 ps one gate of the spine's routed top read 78.7 ps at TT.
-export GATE_SLEW_LIMIT = 70
+# Where a gate's edge at its registers would come slower than 60 ps at SS
+# on the placed wires, it keeps a buffer. The routed edge reads up to 0.93
+# times the placed estimate at TT, against the sign-off's 60 ps: at 80 ps
+# one gate of the spine's routed top read 78.7 ps at TT, and at 70 ps, on
+# the mended netlist's placement, a gate estimated at 66.0 ps read 61.5 ps.
+export GATE_SLEW_LIMIT = 60
 export GATE_REBUFFER_CELL = BUFx4_ASAP7_75t_R
 export ROOT_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
