@@ -62,20 +62,20 @@ palmas_smx_power,bench_idle_end_ns,3711.45
 palmas_smx_power,bench_idle_start_ns,2711.55
 palmas_smx_power,bench_latency_cycles,23
 palmas_smx_power,bench_scores_per_cycle,32
-palmas_smx_power,cell_area_um2,4168.47
+palmas_smx_power,cell_area_um2,4206.08
 palmas_smx_power,core_area_um2,6876.51
 palmas_smx_power,die_area_um2,117112
 palmas_smx_power,excepted_endpoints,372
 palmas_smx_power,exceptions,18
-palmas_smx_power,hold_slack_ns,0.009472
+palmas_smx_power,hold_slack_ns,0.008812
 palmas_smx_power,max_delays_ns,10.909
 palmas_smx_power,period_ns,0.909
-palmas_smx_power,power_mw,98.7895
-palmas_smx_power,setup_slack_ns,0.012054
-palmas_smx_power,spine_power_mw,12.2461
+palmas_smx_power,power_mw,98.8713
+palmas_smx_power,setup_slack_ns,0.012152
+palmas_smx_power,spine_power_mw,12.328
 palmas_smx_power,synth_cells,15419
 palmas_smx_power,timed_endpoints,33776
-palmas_smx_power,wire_length_um,528579
+palmas_smx_power,wire_length_um,529561
 smx_tile,bench_cycles,4025
 smx_tile,cell_area_um2,3692.4
 smx_tile,core_area_um2,5962.64
