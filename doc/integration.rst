@@ -8,11 +8,12 @@ are routed to GDS. The top has a clock tree of its own that is balanced
 against the tiles' trees, so the chip sees an insertion delay at ``clk`` and
 ``pclk`` and must allow for it.
 
-Release 1.3 (commit ``6531064``) holds two speed grades, both signed off
-at both levels and through the release bars (``runs/release_1_3.rst``):
-the 1100 grade (``clk`` at 909 ps, release 1.1 as released) and the 1250
-grade (800 ps, release 1.2). A low-power build of the 1100 grade, to be
-released as 1.4, is described below; it is not released yet.
+Release 1.5 (``runs/release_1_5.rst``) holds three builds, each a drop-in
+for the others with the same pins, pin order, outline and floorplan: the
+1100 grade (``clk`` at 909 ps), the 1250 grade (800 ps) and the 1100
+grade's low-power build. Every build's top carries the reset mends of
+release 1.5 (section Release 1.5 below); the tiles are those of releases
+1.1, 1.2 and of the low-power build's second round.
 
 Release 1.1
 -----------
@@ -139,35 +140,69 @@ views are ``make power-handoff``'s in ``build/handoff-power``. For the chip:
   release's noise margin on those nets is known; the build's are the more
   exposed.
 
-Second round of the low-power build (release 1.5, in development)
-------------------------------------------------------------------
+Release 1.5
+-----------
 
-The build's second round is laid out and judged in development runs at
-this commit but not released: the release run, a clean ``make signoff``
-of the release commit, is still to come, and until then release 1.4's
-views stand. For the chip it changes this (``runs/power_recovery.rst``,
-section Second round):
+Release 1.5 mends two faults at the reset of one clock domain in the top's
+RTL, so every build's top has a new netlist and a new layout, and it
+releases the low-power build's second round. For the chip:
 
-* Pins, pin order, outline and floorplan stay release 1.1's (the sign-off's
-  ``[frozen]`` check passes at both levels).
-* The tile has a netlist of its own, synthesized for power from the RTL
-  with ``SMX_POWER`` (enables that hold three registers on beats that no
-  output reads), whose digest is in ``release/1.5``. Its outputs are those
-  of the RTL without the define, bit for bit and cycle for cycle. The top's
-  netlist is release 1.1's, as its digest shows.
-* Clock arrival. The tile's mean insertion at SS is 319.9 ps routed and
-  recovered, 6.9 ps later than release 1.1's, within the 10 ps that the
-  top's kept tree allows. The top's port registers see the mean edge 1.0 ps
-  later at SS and 0.3 ps at FF, and the reference pin 0.2 ps later and
-  0.6 ps earlier (``make power-clock-arrival``). The development hand-off
-  view of the top moves the ``clk`` clock-tree arcs at SS by -1.5 ps
-  (earliest) and +19.4 ps (latest) against release 1.1's, and the earliest
-  ``pclk`` arc by -22.8 ps at SS and -11.9 ps at FF (``make
-  power-view-clock``).
-* Power at TT under the workload, by the sign-off's power check in the
-  development runs: the tile 5.409 mW with 0.00774 mW of leakage (SIGNOFF
-  PASS at this commit without the release bars); the block, the spine and
-  full load in ``runs/power_recovery.rst``.
+* Pins, pin order, outline and floorplan stay release 1.1's at every
+  build: the 1100 grade's rebuilt abstract equals ``release/1.1``, and the
+  other builds' ``[frozen]`` checks compare with the 1100 grade's routed
+  DEF. The 1100 grade now places its pins from that abstract too.
+* New views of every top (GDS, abstract with the same pins, Liberty,
+  netlist, SPEF). The tiles' views are unchanged.
+* Resets. The first access after an APB reset of any length, one cycle
+  included, reads reset values and a COMMIT is taken. A core reset no
+  longer clears the core side of the status handshake: a status transfer
+  under way completes, and STATUS and PASS_COUNT show either the core's
+  reset state or the last status taken while the core is in reset. The
+  APB reset now reaches the core side of the status handshake through a
+  two-flop synchronizer on ``clk`` (section Resets). Both resets must stay
+  low for two periods of their own clock, and ``clk`` must run at least
+  five times as fast as ``pclk`` (section Clocks).
+* The low-power build's grid has stacks 5 um from each end of the spine,
+  which its layout adds before the global route; the 1100 grade's grid is
+  release 1.1's.
+* The low-power build's tile has a netlist of its own, synthesized for
+  power with ``SMX_POWER`` (digest in ``release/1.5``). Its outputs are
+  those of the RTL without the define, bit for bit and cycle for cycle.
+
+.. figure-source: build/signoff/NAME/report.json of the release 1.5 runs (runs/release_1_5.rst); port registers' arrival by make power-clock-arrival
+
+.. list-table:: The tops of release 1.5 (sign-off at the release bars)
+   :header-rows: 1
+
+   * - Figure
+     - 1100 grade
+     - 1250 grade
+     - Low-power build
+   * - Setup at SS and hold at FF
+     - +26.4 and +6.6 ps
+     - +9.0 and +8.3 ps
+     - +12.2 and +8.8 ps
+   * - Mean ``clk`` arrival at the top's registers, SS and FF
+     - 580.8 and 322.8 ps
+     - 604.9 and 343.6 ps
+     - port registers +9.4 ps at SS and +8.3 ps at FF against the 1100
+       grade's, the reference pin +10.2 and +9.5 ps
+   * - Spread of the port registers' arrival from the mean
+     - 16.6 ps
+     - 30.9 ps
+     - 24.2 ps
+   * - Static drop at the bump sites
+     - 2.40%
+     - 1.40%
+     - 1.03%
+   * - Block power at TT under the workload
+     - 119.78 mW
+     - 140.67 mW
+     - 98.87 mW
+
+The chip's tree should be balanced to the views of the build it uses; the
+low-power build's edge comes up to 10.2 ps later than the 1100 grade's at
+SS, 0.2 ps more than its target allows.
 
 Run
 ---
@@ -175,7 +210,11 @@ Run
 Every figure below is the 1100 grade's and comes from the release 1.1
 run, ``make signoff`` on a clean checkout of commit ``d16714c``
 (``runs/release_1_1.rst`` and ``runs/signoff.rst``), unless it names
-another; the release 1.2 run gave the same figures for that grade. Figures of the layout
+another; the release 1.2 run gave the same figures for that grade. The
+tile's figures hold for release 1.5, whose tile is the same. The top's
+layout figures (insertion delay, budgets at the reference pin, static drop)
+are release 1.1's layout's; release 1.5's are in the section Release 1.5
+and in ``runs/release_1_5.rst``. Figures of the layout
 itself (pins, supplies, die) are those of release 1.0's layout, which the
 ECO did not change. Each table of figures carries a comment that names the
 report it was read from.
@@ -183,8 +222,8 @@ report it was read from.
 Handover
 --------
 
-``make handoff``, the last step of ``make signoff``, writes release 1.1's
-views of both levels into ``build/handoff`` and reads each one back
+``make handoff``, the last step of ``make signoff``, writes the 1100
+grade's views of both levels (release 1.5) into ``build/handoff`` and reads each one back
 (``make handoff-1.0`` writes release 1.0's into ``build/handoff-1.0``). Its
 ``MANIFEST.txt`` names every file with its checksum, the target and commit
 that built it and what it was read back by.

@@ -472,7 +472,8 @@ of 30.
 The full sign-off is recorded in `signoff`_, release 1.0 in
 `release_1_0`_, release 1.1 in `release_1_1`_, release 1.2 in
 `release_1_2`_, release 1.3 in `release_1_3 <release_1_3.rst>`_, release 1.4
-in `release_1_4 <release_1_4.rst>`_, the tile's
+in `release_1_4 <release_1_4.rst>`_, release 1.5 in `release_1_5
+<release_1_5.rst>`_, the tile's
 own testbench in `tile_bench <tile_bench.rst>`_, release 1.1's leakage ECO in
 `leakage_recovery`_, the RTL freeze in `rtl_freeze <rtl_freeze.rst>`_, the checks
 of our own in `own_checks <own_checks.rst>`_, and the tile's mutant score
@@ -484,6 +485,34 @@ Release history
 The README gives the builds as they stand; below is how they came, as the
 README gave each release at its time (tables as written there). Each
 release's own record is named in it and stays as written.
+
+Release 1.5
+-----------
+
+**Release 1.5 is commit ``f16b203``.** It mends two faults at the reset of
+one clock domain in the top's RTL (``smx_apb_regs``, ``smx_status_sync``),
+so each build's top was synthesized and laid out again, and it releases
+the low-power build's second round. The sign-off command judged each of
+the six configurations with ``--release`` on layouts that make built from
+that commit in one development build folder, run by run, not by one clean
+``make signoff`` (`runs/release_1_5.rst <release_1_5.rst>`__).
+
+::
+
+    | Build | Level | Configuration | Release bars |
+    |---|---|---|---|
+    | 1100 | tile | ``signoff/smx_tile_leakage.toml`` | **SIGNOFF PASS**, 30 checks |
+    | 1100 | top | ``signoff/palmas_smx_leakage.toml`` | **SIGNOFF PASS**, 32 checks |
+    | 1250 | tile | ``signoff/smx_tile_1250.toml`` | **SIGNOFF PASS**, 29 checks |
+    | 1250 | top | ``signoff/palmas_smx_1250.toml`` | **SIGNOFF PASS**, 31 checks |
+    | 1100 low-power | tile | ``signoff/smx_tile_power.toml`` | **SIGNOFF PASS**, 29 checks |
+    | 1100 low-power | top | ``signoff/palmas_smx_power.toml`` | **SIGNOFF FAIL**: goals (spine 12.33 mW, 12.10 needed) |
+
+- The low-power build's tile, block and full load meet their targets
+  (5.409, 98.87 and 165.33 mW); its spine (12.33 mW) and its clock arrival
+  at the reference pin (+10.2 ps at SS against 10) do not.
+- The 1250 grade's own flat timing misses by 12.2 ps inside the spine at
+  SS, on a scan output's functional budget.
 
 Release 1.4
 -----------
@@ -668,7 +697,8 @@ the routed tile's views, then runs the leakage ECO (``make eco``: the tile's
 swap, its views, the top's swap on them), the sign-off command in full on
 the ECO's configurations, and then the scan shift, reset, flat timing, idle
 power, SLVT, leakage and utilization checks with their fault cases on the
-swapped layouts. Its last steps run ``make handoff``, which writes release
+swapped layouts. With the reset simulation it runs the crossing testbench
+and its faults (``make crossing-sim crossing-sim-fault``). Its last steps run ``make handoff``, which writes release
 1.1's views of both levels for the chip (GDS, abstract, Liberty at SS and
 FF, netlist, SPEF and SDC of each mode, slice and idle-power reports) into
 ``build/handoff``, reads each one back and lists them in its ``MANIFEST.txt``,

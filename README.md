@@ -14,83 +14,73 @@ the same pins in the same places on the same die.
 
 ![Routed top level](doc/images/palmas_smx_routed.png)
 
-The picture is release 1.0's routed top level, 391.8 x 298.9 um, drawn by
-`make top-picture-final` with the supply nets hidden: sixteen tiles as
-abstracts in two rows, the spine between them with its cells and buses,
-and the APB and scan wires coming down on M7 over tile 4 from the north
-pins. The other builds' pictures are in the floorplan note.
+The picture is release 1.5's routed top level of the 1100 grade,
+391.8 x 298.9 um, drawn by `make top-picture-final` with the supply nets
+hidden: sixteen tiles as abstracts in two rows, the spine between them with
+its cells and buses, and the APB and scan wires coming down on M7 over tile
+4 from the north pins. The other builds' pictures are in the floorplan
+note.
 
 ## Builds and their verdicts
 
-| Build | Release | Level | Configuration | Sign-off | Release bars |
-|---|---|---|---|---|---|
-| 1100 grade | 1.1 | tile | `signoff/smx_tile_leakage.toml` | **SIGNOFF PASS**, 30 checks | cleared |
-| 1100 grade | 1.1 | top | `signoff/palmas_smx_leakage.toml` | **SIGNOFF PASS**, 32 checks | cleared |
-| 1250 grade | 1.2 | tile | `signoff/smx_tile_1250.toml` | **SIGNOFF PASS**, 29 checks | cleared |
-| 1250 grade | 1.2 | top | `signoff/palmas_smx_1250.toml` | **SIGNOFF PASS**, 31 checks | cleared |
-| 1100 low-power build | 1.4 | tile | `signoff/smx_tile_power.toml` | **SIGNOFF OPEN**: 28 checks pass; the power goal stands open | **not cleared**: SIGNOFF FAIL on the power goal |
-| 1100 low-power build | 1.4 | top | `signoff/palmas_smx_power.toml` | **SIGNOFF OPEN**: 29 checks pass; the power goals and the tile's open run (levels) stand open | **not cleared**: SIGNOFF FAIL on the power goals and levels |
+| Build | Level | Configuration | Release bars (release 1.5) |
+|---|---|---|---|
+| 1100 grade | tile | `signoff/smx_tile_leakage.toml` | **SIGNOFF PASS**, 30 checks |
+| 1100 grade | top | `signoff/palmas_smx_leakage.toml` | **SIGNOFF PASS**, 32 checks |
+| 1250 grade | tile | `signoff/smx_tile_1250.toml` | **SIGNOFF PASS**, 29 checks |
+| 1250 grade | top | `signoff/palmas_smx_1250.toml` | **SIGNOFF PASS**, 31 checks |
+| 1100 low-power build | tile | `signoff/smx_tile_power.toml` | **SIGNOFF PASS**, 29 checks |
+| 1100 low-power build | top | `signoff/palmas_smx_power.toml` | **SIGNOFF FAIL**: 30 checks pass; failed: goals (the spine 12.33 mW, 12.10 needed), which `signoff/pending` holds open |
 
-Every row is the release 1.4 run, a clean `make signoff` of commit
-`812ee11` beside the lock, which judged all six configurations at the
-release bars ([runs/release_1_4.rst](runs/release_1_4.rst)); the sign-off
-column of the low-power rows is the same layouts judged without the bars,
-where items on the pending list stand open, in a trial of the same commit
-from an empty build folder (`runs/release_1_4.rst`).
-**The low-power build misses its power targets** and is not signed off:
-the tile draws 6.31 mW against the 5.997 mW asked (release 1.1: 6.66 mW),
-the spine 12.68 mW against 12.10 mW, the block 113.68 mW against
-108.06 mW, and full load 189.3 mW against 180.3 mW. These targets stand
-open in `signoff/pending` with their causes; every other target of the
-build is met. The release history is in
-[runs/README.rst](runs/README.rst).
-
-The build's second round, to be released as 1.5, is laid out and judged in
-development runs at this commit but **not released**: the tile synthesized
-for power from the RTL with `SMX_POWER`, repeaters by rule on the spine's
-long nets and a sizing ECO of the top after routing
-([runs/power_recovery.rst](runs/power_recovery.rst), section Second
-round). Without the release bars, `smx_tile_power` says **SIGNOFF PASS**
-(tile 5.409 mW, leakage 0.00774 mW) and `palmas_smx_power` **SIGNOFF
-OPEN**: the block draws 98.85 mW and full load 165.1 mW, both met, while
-the spine's own cells draw 12.31 mW against 12.10 mW and stand open in
-`signoff/pending`. The tables below stay release 1.4's until the release
-run.
+Every row is the sign-off command run with `--release` on release 1.5's
+layouts, built by make from commit `f16b203` in one build folder
+([runs/release_1_5.rst](runs/release_1_5.rst), which gives each run's
+commit and last lines). Release 1.5 mends two faults at the reset of one
+clock domain in the top's RTL (the APB response after a one-cycle APB
+reset, and the status word under a core reset), so every build's top was
+synthesized and laid out again; the tiles are unchanged. It also releases
+the low-power build's second round
+([runs/power_recovery.rst](runs/power_recovery.rst), section Second round).
+**The low-power build's top misses the spine's power target** (12.33 mW
+against 12.10 mW) and its own clock-arrival target at the reference pin
+(+10.2 ps against 10 ps at SS), and the 1250 grade misses our own flat
+timing check inside the spine at SS (-12.2 ps on a scan output's budget);
+every other target of the three builds is met, the low-power build's tile,
+block and full load included (5.409, 98.87 and 165.33 mW).
+This release was not signed off by one clean `make signoff` from an empty
+folder: its layout steps, sign-off runs and own checks ran one by one in a
+development build folder, as `runs/release_1_5.rst` lists. The release
+history is in [runs/README.rst](runs/README.rst).
 
 ## Targets
 
-Every column is the release 1.4 run's figures
-([runs/release_1_4.rst](runs/release_1_4.rst)); the 1100 and 1250 columns
-equal release 1.2's and 1.3's figure for figure
-([runs/release_1_3.rst](runs/release_1_3.rst), [runs/signoff.rst](runs/signoff.rst)),
-and the low-power column those of the development runs of
-[runs/power_recovery.rst](runs/power_recovery.rst). Each figure's run is
-named in those records.
+Every column is release 1.5's: the sign-off command's figures from the
+release runs of `runs/release_1_5.rst`, and our own checks' figures from
+the same layouts in the same build folder. The 1100 and 1250 tiles are
+releases 1.1's and 1.2's, unchanged.
 
-| Target | Specification | 1100 grade (release 1.1) | 1250 grade (release 1.2) | 1100 low-power build |
+| Target | Specification | 1100 grade | 1250 grade | 1100 low-power build |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 27 ps uncertainty, both modes | 909 ps (800 ps at 1250); slack >= 0 | tile +17.4 ps, top +16.3 ps | tile +7.5 ps, top +4.9 ps | tile +16.5 ps, top +12.0 ps |
-| Hold at FF, both modes | slack >= 0 | tile +10.7 ps, top +6.8 ps | tile +8.3 ps, top +7.6 ps | tile +10.1 ps, top +7.7 ps |
-| Flat timing across the hierarchy, setup at SS (inside tiles, spine, spine to tile, tile to spine) | slack >= 0 | +4.6, +18.5, +28.6, +27.7 ps | +4.0, +8.9, +10.2, +10.4 ps | +3.5, +13.4, +28.0, +30.3 ps |
-| Flat timing, hold at FF (the same four) | slack >= 0 | +10.8, +5.5, +54.4, +16.9 ps | +8.1, +8.9, +54.9, +16.9 ps | +10.3, +8.8, +48.5, +39.2 ps |
-| Total power at TT under the workload, tile | 5.997 mW for the low-power build | 6.664 mW | 7.832 mW | **6.312 mW, missed** |
-| The spine's own cells at TT | 12.10 mW for the low-power build | 13.45 mW | not a target | **12.68 mW, missed** |
-| Block at TT | 108.06 mW for the low-power build | 120.07 mW | 140.57 mW | **113.68 mW, missed** |
-| Full load, idle-power check | 180.30 mW for the low-power build | 200.33 mW | 209.3 mW | **189.35 mW, missed** |
-| Idle over full load | <= 15% | 4.42% | 5.37% | 4.63% |
-| Leakage at TT, tile and spine | not above release 1.1's for the low-power build | 0.008363 and 0.00532 mW | 0.0336 and 0.0097 mW | 0.007925 and 0.00460 mW |
-| Clock arrival at the top's port registers and reference pin | within 10 ps of release 1.1's at SS and FF (low-power build) | 570.0 and 567.1 ps at SS, 322.0 and 321.4 ps at FF (own script) | not a target | +7.8 and +6.6 ps at SS, +5.2 and +4.3 ps at FF (own script) |
-| SLVT share of instances | <= 25% in the tile, the spine and the block | 0% | tile 5.56%, top 0.90%, block 5.26% | 0% |
-| Static IR drop | 2.5% top, 0.5% tile | tile 0.21%, top 2.35% | tile 0.27%, top 1.23% | tile 0.15%, top 2.22% |
-| Throughput and latency | 32 scores a cycle; <= 30 cycles | 32.000; 23 | 32.000; 23 | the same RTL and netlists as release 1.1 |
-| Instances | about 24,000 a tile, 15,000 at the top | 22,601 and 15,406 synthesized | 24,086 and 15,423 | 22,601 and 15,406 (release 1.1's netlists) |
-| Starting utilization | 58% tiles, 56% spine rows | 58.5%, 55.5% | 59.8% in release 1.1's outline | release 1.1's outline; recovered tile 60.9%, spine rows 61.1% |
+| Core clock, setup at SS, 5% OCV, 27 ps uncertainty, both modes | 909 ps (800 ps at 1250); slack >= 0 | tile +17.4 ps, top +26.4 ps | tile +7.5 ps, top +9.0 ps | tile +16.7 ps, top +12.2 ps |
+| Hold at FF, both modes | slack >= 0 | tile +10.7 ps, top +6.6 ps | tile +8.3 ps, top +8.3 ps | tile +8.6 ps, top +8.8 ps |
+| Flat timing across the hierarchy, setup at SS (inside tiles, spine, spine to tile, tile to spine) | slack >= 0 | +4.6, +27.4, +28.6, +34.7 ps | **+4.0, -12.2, +10.0, +11.6 ps: missed inside the spine** | +1.2, +11.5, +29.3, +74.7 ps |
+| Flat timing, hold at FF (the same four) | slack >= 0 | +10.8, +6.9, +31.4, +18.8 ps | +8.1, +8.9, +56.2, +18.4 ps | +8.6, +9.0, +24.4, +29.0 ps |
+| Total power at TT under the workload, tile | 5.997 mW for the low-power build | 6.664 mW | 7.832 mW | 5.409 mW, met |
+| The spine's own cells at TT | 12.10 mW for the low-power build | 13.16 mW (block less its tiles) | not a target | **12.33 mW, missed** |
+| Block at TT | 108.06 mW for the low-power build | 119.78 mW | 140.67 mW | 98.87 mW, met |
+| Full load, idle-power check | 180.30 mW for the low-power build | 200.24 mW | 209.56 mW | 165.33 mW, met |
+| Idle over full load | <= 15% | 4.28% | 5.32% | 4.22% |
+| Leakage at TT, tile and spine | not above release 1.1's (0.008363 and 0.00532 mW) for the low-power build | 0.008363 and 0.00567 mW | 0.0336 and 0.0131 mW | 0.00774 and 0.00500 mW |
+| Clock arrival at the top's port registers and reference pin | within 10 ps of the 1100 grade's at SS and FF (low-power build) | the reference: port registers 566.4 ps at SS and 313.9 ps at FF (own script) | not a target | port registers +9.4 and +8.3 ps, reference pin **+10.2 ps at SS, missed**, +9.5 ps at FF (own script) |
+| SLVT share of instances | <= 25% in the tile, the spine and the block | 0% | tile 5.56%, top 1.87%, block 5.32% | 0% |
+| Static IR drop | 2.5% top, 0.5% tile | tile 0.21%, top 2.40% | tile 0.27%, top 1.40% | tile 0.17%, top 1.03% |
+| Throughput and latency | 32 scores a cycle; <= 30 cycles | 32.000; 23 | 32.000; 23 | 32.000; 23 |
+| Instances | about 24,000 a tile, 15,000 at the top | 22,601 and 15,419 synthesized | 24,086 and 15,439 | 21,405 and 15,419 |
 | Die | about 1.3:1, channels <= 10 um | 391.824 x 298.890 um, 9.99 um spine channels | the same | the same |
-| Bit slices within 2 um | placed and routed | 1,580 of 1,580 | 1,580 of 1,580 | 1,580 of 1,580, placed, routed and recovered |
 | Mutants caught by the testbench | 26 of 30, and 14 of 20 in control | tile 27 and 20, top 29 and 18 | tile 27 and 20, top 29 and 18 | tile 27 and 20, top 29 and 18 |
-| Coverage, lines and branches | >= 90% | tile 100%, top 99.7% | the same | the same RTL and benches |
-| Scan | every chain shifts | 33 chains at the top, 2 in the tile | the same | 33 chains at the top and 2 in the tile shift, on the recovered netlists |
-| Drop-in for release 1.1 | the same ports, pins, pin order and outline | release 1.1 itself | `[frozen]` passes at both levels | `[frozen]` passes at both levels |
+| Coverage, lines and branches | >= 90% | tile 100%, top 99.6% and 99.4% | tile 100%, top 99.6% and 99.5% | tile 100%, top 99.6% and 99.5% |
+| Scan | every chain shifts | 33 chains at the top, 2 in the tile | 33 chains at the top, 2 in the tile | 33 chains at the top, 2 in the tile |
+| Drop-in for release 1.1 | the same ports, pins, pin order and outline | rebuilt LEF equals release 1.1's | `[frozen]` passes at both levels | `[frozen]` passes at both levels |
 
 ## Running it
 
@@ -103,8 +93,10 @@ sign-off command's function checks (design, bench, coverage, mutants) at
 both levels of every build, takes each grade's tile through synthesis and
 placement with its equivalence proofs and early sign-off, takes the top
 through placement with early sign-off, compares the 1100 grade's
-synthesized netlists with release 1.1's digests, runs the scan shift and
-reset simulations, and runs the fault cases of the project's own checks.
+synthesized netlists with their released digests (the tile's of release
+1.1, the top's of release 1.5), runs the scan shift and reset simulations
+and the crossing testbench, and runs the fault cases of the project's own
+checks.
 
     make signoff
 
