@@ -76,6 +76,8 @@ releases 1.1's and 1.2's, unchanged.
 | Static IR drop | 2.5% top, 0.5% tile | tile 0.21%, top 2.40% | tile 0.27%, top 1.40% | tile 0.17%, top 1.03% |
 | Throughput and latency | 32 scores a cycle; <= 30 cycles | 32.000; 23 | 32.000; 23 | 32.000; 23 |
 | Instances | about 24,000 a tile, 15,000 at the top | 22,601 and 15,419 synthesized | 24,086 and 15,439 | 21,405 and 15,419 |
+| Utilization (own check) | 58% tiles, 56% spine rows at the start | tile 58.5%, spine rows 54.6% | tile 62.7%, spine rows 65.4%, routed and recovered | tile 59.2%, spine rows 61.2%, routed and recovered |
+| Bit slices within 2 um | placed and routed | 1,580 of 1,580 | 1,580 of 1,580 | 1,580 of 1,580 |
 | Die | about 1.3:1, channels <= 10 um | 391.824 x 298.890 um, 9.99 um spine channels | the same | the same |
 | Mutants caught by the testbench | 26 of 30, and 14 of 20 in control | tile 27 and 20, top 29 and 18 | tile 27 and 20, top 29 and 18 | tile 27 and 20, top 29 and 18 |
 | Coverage, lines and branches | >= 90% | tile 100%, top 99.6% and 99.4% | tile 100%, top 99.6% and 99.5% | tile 100%, top 99.6% and 99.5% |
