@@ -43,7 +43,11 @@ POWER_TILE_HOOKS = $(addprefix $(CURDIR)/flow/,scripts/gate_buffers.tcl scripts/
 POWER_TOP_HOOKS = $(CURDIR)/flow/scripts/gate_buffers.tcl $(CURDIR)/flow/scripts/pdn_end_stacks.tcl $(addprefix $(CURDIR)/flow/palmas_smx_power/,pre_grt.tcl \
   repeaters.tcl post_drt.tcl) $(addprefix $(CURDIR)/tools/,power_parts.tcl routed_hold.tcl)
 
-POWER_GRADE = $(call power_settings,$(POWER_BUILD_DIR))
+POWER_ECO_SETTINGS = ECO_LIMIT_MARGIN=19 ECO_SDC_ON_WIRES=1
+# The recovery's settings go with every target of the build, since the
+# ECO's stamp holds them: a target called without them (the scan shift,
+# the own checks) would run the tile's recovery again with the defaults.
+POWER_GRADE = $(call power_settings,$(POWER_BUILD_DIR)) $(POWER_ECO_SETTINGS)
 
 # THE TILE'S PORTS UNDER THE WORKLOAD
 # The layout prices the power of the tile bench's workload run at the
@@ -157,7 +161,6 @@ power-judge-block:
 # sizing's 19% in hand on slew and capacitance, and both levels read their
 # SDCs again on the extracted wires, where the port budgets' reference
 # register is picked.
-POWER_ECO_SETTINGS = ECO_LIMIT_MARGIN=19 ECO_SDC_ON_WIRES=1
 .PHONY: power-eco
 power-eco: power-size-top
 	$(MAKE) --no-print-directory eco slice-report-tile-leakage TILE_STAGE=6_final $(POWER_GRADE) $(POWER_ECO_SETTINGS) \
