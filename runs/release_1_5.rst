@@ -332,3 +332,10 @@ What failed or was not run
   own checks' fault cases were not run after it (make stops there).
 * Not run in this release: one clean ``make signoff`` from an empty
   folder, and the clock arrival's fault case.
+* A flow fault found on the way: the low-power build's scan shift step,
+  called without the recovery's settings, ran the tile's recovery again
+  with the default margins after the tile's release run. Its routed DEF
+  came out the same byte for byte (``md5sum`` against a recovery run with
+  the settings), and the top's components equal those of the judged
+  layout, so the figures above stand. Commit ``aab0eba`` passes the
+  settings to every target of the build; it changes no layout.
