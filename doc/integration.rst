@@ -203,6 +203,11 @@ releases the low-power build's second round. For the chip:
 The chip's tree should be balanced to the views of the build it uses; the
 low-power build's edge comes up to 10.2 ps later than the 1100 grade's at
 SS, 0.2 ps more than its target allows.
+The low-power build's Liberty view of the top against the 1100 grade's, at
+the fastest input slew (``make power-view-clock``): the ``clk`` clock-tree
+arcs move by -6.8 ps (earliest) and +31.3 ps (latest) at SS and by -5.6
+and +12.1 ps at FF, and the earliest ``pclk`` arc by -25.6 ps at SS and
+-14.1 ps at FF, against the 5 ns APB budgets.
 
 Run
 ---

@@ -305,7 +305,12 @@ flow's on the routed top, nets over 8 fF, gives a median ratio of 0.951, a
 90th percentile of 1.027 and a largest of 1.148 (``make power-correlation``);
 the congestion map is drawn again (``make power-congestion``); and the
 breakdown by reach and its fault runs passed (``make power-slack-bands``
-and the others). Each of these fault runs failed as it must.
+and the others). Each of these fault runs failed as it must. The build's
+hand-off (21 files read back) and its views' clock arcs against the 1100
+grade's hand-off: ``clk`` -6.8 ps (earliest) and +31.3 ps (latest) at SS,
+-5.6 and +12.1 ps at FF; ``pclk`` earliest -25.6 ps at SS and -14.1 ps at
+FF (``make power-view-clock``, whose fault run failed as it must). The
+1100 and 1250 grades' hand-offs read back their 21 files each.
 
 The 1250 grade's spine figure is its block less its sixteen tiles
 (140.67 less 16 x 7.832 mW); the 1100 grade's likewise (119.78 less
