@@ -38,7 +38,7 @@ layouts, built by make from commit `f16b203` in one build folder
 commit and last lines). Release 1.5 mends two faults at the reset of one
 clock domain in the top's RTL (the APB response after a one-cycle APB
 reset, and the status word under a core reset), so every build's top was
-synthesized and laid out again; the tiles are unchanged. It also releases
+synthesized and laid out again; the mends leave the tiles unchanged. It also releases
 the low-power build's second round
 ([runs/power_recovery.rst](runs/power_recovery.rst), section Second round).
 **The low-power build's top misses the spine's power target** (12.33 mW
