@@ -317,6 +317,16 @@ The 1250 grade's spine figure is its block less its sixteen tiles
 106.62 mW). The low-power build's arrival is compared with the 1100
 grade's layout of this release, whose placement and tree it keeps.
 
+CI
+--
+
+``.ci/run`` with an empty home folder passed on a clean clone of the
+release commit ``f16b203`` in 28 min 03 s, run beside the sign-off runs,
+and on a clean clone of ``e9db504`` (the release commit with the build
+fix ``aab0eba`` and records) in 17 min 07 s on a quieter machine. It adds
+the crossing testbench and its faults to release 1.4's steps, and compares
+the top's netlist on the placed tile with release 1.5's digest.
+
 What failed or was not run
 --------------------------
 
