@@ -79,12 +79,13 @@ top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
 # A stage runs again when the content of its scripts or settings changes,
 # not their dates. A change to the floorplan or placement scripts, or to the
 # settings, runs the layout again from the floorplan. A build's own hooks
-# count through TOP_EXTRA_INPUTS.
+# count through TOP_EXTRA_INPUTS. top_stamp(name, files, words): words
+# that are not empty count too.
 TOP_STAMPS := $(TOP_BUILD)/stamps
 
 define top_stamp
 	@mkdir -p $(TOP_STAMPS)
-	@sha256sum $(2) | sha256sum > $(TOP_STAMPS)/$(1).new
+	@$(if $(strip $(3)),{ echo '$(strip $(3))'; sha256sum $(2); },sha256sum $(2)) | sha256sum > $(TOP_STAMPS)/$(1).new
 	@if cmp -s $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1).sum; then rm $(TOP_STAMPS)/$(1).new; \
 	  else mv $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1).sum; echo "top $(1): inputs changed"; fi
 endef
