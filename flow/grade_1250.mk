@@ -2,6 +2,16 @@
 # The same make targets as the 1100 grade, in build folders of the grade's
 # own, with its define, SDCs, flow configs and threshold voltages.
 # Include after the other make files.
+# The top's leakage recovery and its setup repair read the SDCs again on the
+# extracted wires (ECO_TOP_SDC_ON_WIRES), as the low-power build's do: read
+# before the wires, the port budgets counted from u_rst_sync.first_stage,
+# which on release 1.5's netlist gave scan_out[2] 17.5 ps of setup slack
+# where the extracted wires' own pick (u_config_sync.next_cap[8]) gave
+# -19.1 ps, so the swap took that path's six buffers from SLVT to RVT and
+# flat timing read -12.2 ps there. Read on the wires, the flat timing's own
+# pick still differs (prob_data[147] at -6.1 ps where the swap's repair read
+# 10 ps or more), so the chains behind the output ports also keep their
+# cells (ECO_TOP_KEEP_PORT_CHAINS), as in the low-power build's sizing.
 GRADE_1250_BUILD ?= $(CURDIR)/build/g1250
 GRADE_1250_TRIAL_BUILD ?= $(CURDIR)/build/g1250-trial
 
@@ -20,7 +30,7 @@ grade_1250_settings = TILE_BUILD=$(1)/tile TOP_BUILD=$(1)/top-flow \
   SIGNOFF_TOP=signoff/palmas_smx_1250.toml TOP_EARLY=$(CURDIR)/build/signoff-early-top-1250 \
   CHECKS_BUILD=$(1)/checks OWN_BUILD='$(1)/own-checks-$$(OWN_STAGE)' \
   OWN_SDC=$(CURDIR)/constraints/palmas_smx_1250_func.sdc \
-  ECO_GRADE=1250 ECO_FIRST_SWAP="SL L" ECO_TOP_REPAIR="10 18" ECO_FLAT_ENDPOINTS=$(1)/own-checks-routed/flat_tile_endpoints_ss.txt \
+  ECO_GRADE=1250 ECO_FIRST_SWAP="SL L" ECO_TOP_REPAIR="10 18" ECO_TOP_SDC_ON_WIRES=1 ECO_TOP_KEEP_PORT_CHAINS=1 ECO_FLAT_ENDPOINTS=$(1)/own-checks-routed/flat_tile_endpoints_ss.txt \
   ECO_SIGNOFF_TILE_TIMING=build/signoff-1250-base/smx_tile/timing \
   ECO_SIGNOFF_TOP_TIMING=build/signoff-1250-base/palmas_smx/timing
 

@@ -38,19 +38,27 @@ ECO_LIMIT_MARGIN ?= 0
 # picks. ECO_TILE_FLAT names a folder of flat slack tables of the tile in
 # the top, one a mode, that the tile's swap must keep to the flat guard
 # band (the sized tile, whose sizing took flat slack down to that band).
-# Releases 1.1 and 1.2 use neither.
+# Releases 1.1 and 1.2 use neither. ECO_TOP_SDC_ON_WIRES sets the first
+# for the top alone: the 1250 grade's top reads its SDCs again on the wires
+# from release 1.5 on (flow/grade_1250.mk), its tile does not.
 ECO_SDC_ON_WIRES ?= 0
+ECO_TOP_SDC_ON_WIRES ?= $(ECO_SDC_ON_WIRES)
+# ECO_TOP_KEEP_PORT_CHAINS=1 keeps the chain behind each of the top's
+# output ports out of its swap (flow/eco/vt_swap.tcl, PORT CHAINS): the
+# 1250 grade's top from release 1.5 on.
+ECO_TOP_KEEP_PORT_CHAINS ?= 0
 ECO_TILE_FLAT ?=
 eco_tile_flat = $(if $(ECO_TILE_FLAT),$(foreach mode,func shift,$(ECO_TILE_FLAT)/$(mode).txt))
 eco_from_stamp = $(if $(filter-out $(2),$(1)),$(1)/6_final.odb)
 
-# eco_swap(database, spef, func sdc, shift sdc, slow libraries, fast libraries, variant results, flavours, flat tables)
+# eco_swap(database, spef, func sdc, shift sdc, slow libraries, fast libraries, variant results, flavours, flat tables,
+#   constraints on wires: 1 or 0, ECO_SDC_ON_WIRES where empty, output port chains kept: 1 or empty)
 # The swapped database is the variant's 6_1_fill.odb, where its final report starts.
-eco_swap = $(call eco_swap_run,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5)),$(strip $(6)),$(strip $(7)),$(strip $(8)),$(strip $(9)))
+eco_swap = $(call eco_swap_run,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5)),$(strip $(6)),$(strip $(7)),$(strip $(8)),$(strip $(9)),$(strip $(10)),$(strip $(11)))
 eco_swap_run = mkdir -p $(7) && env ECO_DB=$(1) ECO_SPEF=$(2) ECO_MODES="func shift" ECO_SDC_func=$(abspath $(3)) \
   ECO_SDC_shift=$(abspath $(4)) ECO_LIBS_SLOW="$(5)" ECO_LIBS_FAST="$(6)" ECO_OUT_DB=$(7)/6_1_fill.odb \
   ECO_SWAPS=$(7)/vt_swaps.txt ECO_REPORT=$(7)/vt_swap.rpt ECO_GRADE=$(ECO_GRADE) ECO_SWAP="$(or $(8),L R)" \
-  ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_SDC_ON_WIRES=$(ECO_SDC_ON_WIRES) ECO_FLAT="$(9)" \
+  ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_SDC_ON_WIRES=$(if $(10),$(10),$(ECO_SDC_ON_WIRES)) ECO_FLAT="$(9)" ECO_KEEP_PORT_CHAINS=$(or $(11),0) \
   $(PNR_EXE) -exit -no_init -threads $(THREADS) $(CURDIR)/$(ECO_SCRIPT) > $(7)/vt_swap.log 2>&1 \
   || { grep -E '^(FAIL|Error|\[ERROR)' $(7)/vt_swap.log; exit 1; }; \
   sed -n '/^guard/,/^refused/p' $(7)/vt_swap.rpt
@@ -64,6 +72,7 @@ ECO_TOP_REPAIR ?=
 eco_repair = cp $(strip $(1))/6_1_fill.odb $(strip $(1))/swapped.odb && env ECO_DB=$(strip $(1))/swapped.odb \
   ECO_SPEF=$(strip $(2)) ECO_MODES="func shift" ECO_SDC_func=$(abspath $(strip $(3))) ECO_SDC_shift=$(abspath $(strip $(4))) \
   ECO_LIBS_SLOW="$(strip $(5))" ECO_LIBS_FAST="$(strip $(6))" ECO_REPAIR_TARGET=$(word 1,$(7)) ECO_HOLD_GUARD=$(word 2,$(7)) \
+  ECO_SDC_ON_WIRES=$(ECO_TOP_SDC_ON_WIRES) \
   ECO_OUT_DB=$(strip $(1))/6_1_fill.odb ECO_SWAPS=$(strip $(1))/vt_repairs.txt ECO_REPORT=$(strip $(1))/vt_repair.rpt \
   $(PNR_EXE) -exit -no_init -threads $(THREADS) $(CURDIR)/flow/eco/vt_repair.tcl > $(strip $(1))/vt_repair.log 2>&1 \
   || { grep -E '^(FAIL|Error|\[ERROR)' $(strip $(1))/vt_repair.log; exit 1; }; cat $(strip $(1))/vt_repair.rpt
@@ -114,18 +123,18 @@ eco-tile-views: eco-tile
 # The top's swap times the spine with the swapped tile's views.
 $(TOP_STAMPS)/eco.sum: FORCE
 	$(call top_stamp,eco,$(ECO_SCRIPT) $(TOP_SDC) $(TOP_SDC_SHIFT) $(TOP_STAMPS)/finish.sum $(if $(ECO_TOP_REPAIR),flow/eco/vt_repair.tcl flow/grade_1250.mk) \
-	  $(call eco_from_stamp,$(ECO_TOP_FROM),$(TOP_RESULTS)))
+	  $(call eco_from_stamp,$(ECO_TOP_FROM),$(TOP_RESULTS)),$(filter-out 0,$(ECO_TOP_SDC_ON_WIRES)) $(filter-out 0,$(ECO_TOP_KEEP_PORT_CHAINS)))
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(ECO_TOP_FROM)/6_final.gds $(TOP_STAMPS)/eco.sum \
   $(foreach corner,$(TILE_CORNERS),$(TILE_ECO_VIEWS)/smx_tile_$(corner).lib)
 	$(call eco_variant_clean,$(TOP_BUILD)/orfs,palmas_smx)
 	$(if $(ECO_FIRST_SWAP),$(call eco_swap,$(ECO_TOP_FROM)/6_final.odb,$(ECO_TOP_FROM)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
 	  $(TOP_LAYOUT_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,$(LAYOUT_VTS)) $(TILE_ECO_VIEWS)/smx_tile_ff.lib,\
-	  $(TOP_ECO_RESULTS)/first,$(ECO_FIRST_SWAP)))
+	  $(TOP_ECO_RESULTS)/first,$(ECO_FIRST_SWAP),,$(ECO_TOP_SDC_ON_WIRES),$(ECO_TOP_KEEP_PORT_CHAINS)))
 	$(call eco_swap,$(if $(ECO_FIRST_SWAP),$(TOP_ECO_RESULTS)/first/6_1_fill.odb,$(ECO_TOP_FROM)/6_final.odb),\
 	  $(ECO_TOP_FROM)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
 	  $(TOP_LAYOUT_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,$(LAYOUT_VTS)) $(TILE_ECO_VIEWS)/smx_tile_ff.lib,\
-	  $(TOP_ECO_RESULTS))
+	  $(TOP_ECO_RESULTS),,,$(ECO_TOP_SDC_ON_WIRES),$(ECO_TOP_KEEP_PORT_CHAINS))
 	$(if $(ECO_TOP_REPAIR),$(call eco_repair,$(TOP_ECO_RESULTS),$(ECO_TOP_FROM)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
 	  $(TOP_LAYOUT_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,$(LAYOUT_VTS)) $(TILE_ECO_VIEWS)/smx_tile_ff.lib,\
 	  $(ECO_TOP_REPAIR)))

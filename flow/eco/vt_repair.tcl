@@ -9,7 +9,7 @@
 #
 # Environment: ECO_DB, ECO_SPEF, ECO_MODES with ECO_SDC_<mode>,
 # ECO_LIBS_SLOW, ECO_LIBS_FAST, ECO_REPAIR_TARGET (ps), ECO_HOLD_GUARD (ps),
-# ECO_OUT_DB, ECO_SWAPS, ECO_REPORT.
+# ECO_OUT_DB, ECO_SWAPS, ECO_REPORT, and optionally ECO_SDC_ON_WIRES (1).
 
 proc stop {text} {
   puts "FAIL  $text"
@@ -54,6 +54,17 @@ foreach mode $::env(ECO_MODES) {
 foreach mode $::env(ECO_MODES) {
   set_mode $mode
   set_propagated_clock [all_clocks]
+}
+# ECO_SDC_ON_WIRES=1: the SDCs are read again on the extracted wires, so
+# that the port budgets count from the register that the final report
+# picks, as in the swap (flow/eco/vt_swap.tcl).
+if {[info exists ::env(ECO_SDC_ON_WIRES)] && $::env(ECO_SDC_ON_WIRES) eq "1"} {
+  foreach mode $::env(ECO_MODES) {
+    set_mode $mode
+    set ::clock_tree_built 1
+    read_sdc -mode $mode $::env(ECO_SDC_$mode)
+    set_propagated_clock [all_clocks]
+  }
 }
 set_mode func
 

@@ -34,6 +34,9 @@
 #   ECO_FLAT        optional flat setup slack tables of the tile
 #                   (flow/eco/flat_slacks.tcl), one a mode, that a swap
 #                   must also keep to the flat guard band
+#   ECO_KEEP_PORT_CHAINS optional 1: the cell that drives each output port,
+#                   and the buffers and inverters in a chain behind it,
+#                   keep their cells (see PORT CHAINS below)
 
 proc stop {text} {
   puts "FAIL  $text"
@@ -360,8 +363,42 @@ set before_electrical [electrical]
 # of a ps; the check on the design's worst slack below covers that too.
 # Cells that the layout flow marked dont_touch (the port buffers) keep
 # theirs too.
+# PORT CHAINS
+# The port budgets count from one register near the mean clock arrival,
+# and each session picks it on its own wires: a pick of another register
+# moves a port path's slack by up to 30 ps (its share of the clock tree
+# with the launching register), so the slack that this session reads there
+# is no margin to spend. With ECO_KEEP_PORT_CHAINS=1 the chain behind each
+# output port keeps its cells, as in the sizing (flow/eco/size_down.tcl).
+# On the 1250 grade's top of release 1.5 the swap, reading 10 ps or more on
+# its own pick, left flat timing at -6.1 ps on prob_data[147].
+set port_chain {}
+if {[info exists ::env(ECO_KEEP_PORT_CHAINS)] && $::env(ECO_KEEP_PORT_CHAINS) eq "1"} {
+  foreach port [get_ports -filter "direction == output"] {
+    set net [get_nets -quiet [get_full_name $port]]
+    while {$net ne ""} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set name [string map {\\ ""} [get_full_name $cell]]
+      if {[dict exists $port_chain $name]} {
+        break
+      }
+      dict set port_chain $name 1
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $inputs] != 1 || ![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+        break
+      }
+      set net [get_nets -quiet -of_objects $inputs]
+    }
+  }
+}
+
 set db [ord::get_db]
 set candidates {}
+set kept_port 0
 set kept_sequential 0
 set kept_clock 0
 set kept_named 0
@@ -378,6 +415,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[regexp {^(DHL|DLL|ICG)} $master]} {
     incr kept_sequential
+    continue
+  }
+  if {[dict exists $port_chain $name]} {
+    incr kept_port
     continue
   }
   if {[$inst isDoNotTouch]} {
@@ -579,7 +620,7 @@ foreach channel [list stdout $report] {
   puts $channel "Vt swap on $::env(ECO_DB)"
   puts $channel "guard bands: setup $setup_guard ps, hold $hold_guard ps"
   puts $channel "swap: [dict get $flavor_names $from_flavor] to [dict get $flavor_names $to_flavor], grade $grade"
-  puts $channel "candidates: [llength $candidates] [dict get $flavor_names $from_flavor] logic cells; kept: $kept_sequential clock gates and latches, $kept_clock on clock nets, $kept_dont_touch dont_touch, $kept_named named"
+  puts $channel "candidates: [llength $candidates] [dict get $flavor_names $from_flavor] logic cells; kept: $kept_sequential clock gates and latches, $kept_clock on clock nets, $kept_dont_touch dont_touch, $kept_named named[expr {[dict size $port_chain] ? ", $kept_port on output port chains" : ""}]"
   puts $channel [format "swapped: %d; refused for setup %d, for hold %d; %.1f s" [llength $swaps] $refused_setup $refused_hold $seconds]
   puts $channel "taken back for limits: $reverted"
   if {[dict size $flat]} {
