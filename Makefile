@@ -391,7 +391,7 @@ SIGNOFF_STEPS_POWER = \
   "power scan shift:$(MAKE) --no-print-directory power-scan" \
   "power reset simulation:$(MAKE) --no-print-directory power-reset" \
   "power own checks:$(MAKE) --no-print-directory power-own-checks" \
-  "power review rows:$(MAKE) --no-print-directory -k power-clock-arrival-fault power-breakdown-fault power-congestion \
+  "power review rows:$(MAKE) --no-print-directory -k power-clock-arrival-fault power-root-trim-fault power-breakdown-fault power-congestion \
     power-congestion-fault power-correlation power-correlation-fault power-tile-insertion power-tile-insertion-fault \
     power-size-fault" \
   "power reach:$(MAKE) --no-print-directory -k power-reach-activity-fault power-slack-bands power-slack-bands-fault \

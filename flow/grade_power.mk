@@ -43,7 +43,8 @@ POWER_TILE_HOOKS = $(addprefix $(CURDIR)/flow/,scripts/gate_buffers.tcl scripts/
 POWER_TOP_HOOKS = $(CURDIR)/flow/scripts/gate_buffers.tcl $(CURDIR)/flow/scripts/pdn_end_stacks.tcl $(addprefix $(CURDIR)/flow/palmas_smx_power/,pre_grt.tcl \
   repeaters.tcl post_drt.tcl) $(addprefix $(CURDIR)/tools/,power_parts.tcl routed_hold.tcl)
 
-POWER_ECO_SETTINGS = ECO_LIMIT_MARGIN=19 ECO_SDC_ON_WIRES=1
+POWER_ECO_SETTINGS = ECO_LIMIT_MARGIN=19 ECO_SDC_ON_WIRES=1 ECO_TOP_TRIM=power-root-trim \
+  ECO_TOP_TRIM_INPUTS="$(POWER_TRIM_INPUTS)"
 # The recovery's settings go with every target of the build, since the
 # ECO's stamp holds them: a target called without them (the scan shift,
 # the own checks) would run the tile's recovery again with the defaults.
@@ -223,6 +224,56 @@ POWER_RELEASE_TOP = $(CURDIR)/build/top-flow/orfs/results/asap7/palmas_smx/leaka
 POWER_RELEASE_VIEWS = $(CURDIR)/build/top-flow/tile-views-leakage
 POWER_BUILD_TOP = $(POWER_BUILD_DIR)/top-flow/orfs/results/asap7/palmas_smx/leakage
 POWER_BUILD_VIEWS = $(POWER_BUILD_DIR)/top-flow/tile-views-leakage
+
+# ROOT TRIM (release 1.5), a step of the top's leakage recovery
+# (ECO_TOP_TRIM, flow/eco/eco.mk). The root delay of pre_grt.tcl is chosen
+# on the placed wires, where release 1.5's layout read 1.8 ps over release
+# 1.1's mean arrival at SS. The routed and recovered top read 10.2 ps over
+# at the reference pin: the gates that drive their registers without a
+# buffer load more routed wire than the placed estimate gives them. So on
+# the recovered database, before its final report, the root delay's cell
+# is tried in each flavour of the build's (POWER_TRIM_FLAVORS) on the
+# extracted wires at SS and FF (scripts/clock_arrival.tcl), the one whose
+# port-register mean and reference pin come nearest release 1.1's is
+# chosen (scripts/clock_arrival_choose.py, which fails where none is within
+# 10 ps), and the database takes it (flow/palmas_smx_power/root_trim.tcl).
+# The flavours of a cell share its footprint, pins and pin shapes, so no
+# wire changes. The fault run tries the flavours with the clock 30 ps late
+# at its source and must fail.
+POWER_TRIM = $(POWER_ARRIVAL)/trim
+POWER_TRIM_CELL = root_delay*
+POWER_TRIM_FLAVORS = R L
+POWER_TRIM_INPUTS = $(CURDIR)/scripts/clock_arrival.tcl $(CURDIR)/scripts/clock_arrival_choose.py \
+  $(CURDIR)/scripts/clock_arrival_compare.py $(CURDIR)/flow/palmas_smx_power/root_trim.tcl
+ECO_TRIM_DB ?= $(POWER_BUILD_TOP)/6_final.odb
+ECO_TRIM_SPEF ?= $(POWER_BUILD_TOP)/6_final.spef
+power_trim_run = mkdir -p $(2) && env CORNER=$(1) \
+  LIBERTY="$(call top_corner_libs,$(1),LVT RVT) $(POWER_BUILD_VIEWS)/smx_tile_$(shell echo $(1) | tr A-Z a-z).lib" \
+  DATABASE=$(ECO_TRIM_DB) TOP_SPEF=$(ECO_TRIM_SPEF) SDC=$(CURDIR)/constraints/palmas_smx_func.sdc \
+  FIGURES=$(2)/as-built/$(1).txt TRIAL_CELL='$(POWER_TRIM_CELL)' TRIAL_FLAVORS="$(POWER_TRIM_FLAVORS)" TRIAL_DIR=$(2) $(3) \
+  $(PNR_EXE) -exit -no_init -threads $(THREADS) scripts/clock_arrival.tcl > $(2)/$(1).log 2>&1 \
+  || { grep -E '^(FAIL|Clock arrival)' $(2)/$(1).log; exit 1; }
+.PHONY: power-root-trim power-root-trim-fault
+
+power-root-trim:
+	$(foreach corner,SS FF,$(call power_arrival_run,release-1.1,$(corner),$(POWER_RELEASE_VIEWS),$(POWER_RELEASE_TOP),);)
+	rm -rf $(POWER_TRIM)
+	$(foreach corner,SS FF,$(call power_trim_run,$(corner),$(POWER_TRIM),);)
+	python3 scripts/clock_arrival_choose.py $(POWER_ARRIVAL)/release-1.1 $(POWER_TRIM) --out $(POWER_TRIM)/choice.txt \
+	  > $(POWER_TRIM)/choice.log; status=$$?; cat $(POWER_TRIM)/choice.log; exit $$status
+	TRIM_DB=$(ECO_TRIM_DB) TRIM_CELL='$(POWER_TRIM_CELL)' TRIM_CHOICE=$(POWER_TRIM)/choice.txt \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/palmas_smx_power/root_trim.tcl > $(POWER_TRIM)/apply.log 2>&1 \
+	  || { tail -5 $(POWER_TRIM)/apply.log; exit 1; }
+	grep '^Root trim' $(POWER_TRIM)/apply.log
+
+# On the final layout by default (ECO_TRIM_DB), after make power-root-trim
+# has measured release 1.1's top.
+power-root-trim-fault:
+	rm -rf $(POWER_TRIM)-fault
+	$(foreach corner,SS FF,$(call power_trim_run,$(corner),$(POWER_TRIM)-fault,FAULT=late_root);)
+	! python3 scripts/clock_arrival_choose.py $(POWER_ARRIVAL)/release-1.1 $(POWER_TRIM)-fault > $(POWER_TRIM)-fault/choice.log
+	cat $(POWER_TRIM)-fault/choice.log
+	grep -E 'Root trim: FAIL \(no master' $(POWER_TRIM)-fault/choice.log
 .PHONY: power-clock-arrival power-clock-arrival-fault
 
 power-clock-arrival:

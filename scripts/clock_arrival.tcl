@@ -15,9 +15,16 @@
 # through logic alone. scripts/clock_arrival_compare.py judges two runs.
 #
 # Environment: CORNER (a name for the figures), LIBERTY (the corner's cell
-# libraries and the tile's view), TOP_NETLIST, TOP_SPEF, SDC, FIGURES, and
+# libraries and the tile's view), TOP_NETLIST or DATABASE (a routed
+# database in place of the netlist), TOP_SPEF, SDC, FIGURES, and
 # optionally CLOCK (default clk), FAULT=late_root (adds 30 ps of source
-# latency to the clock in memory, so that a comparison must fail).
+# latency to the clock in memory, so that a comparison must fail), and
+# TRIAL_CELL (a pattern that names one instance) with TRIAL_FLAVORS (kit
+# suffixes, such as R L) and TRIAL_DIR: the same figures again with that
+# instance given its own cell in each flavour in turn, in memory, written
+# to TRIAL_DIR/MASTER/CORNER.txt, and the masters in that order to
+# TRIAL_DIR/masters.txt (the low-power build's root trim,
+# flow/grade_power.mk).
 set clock_name [expr {[info exists ::env(CLOCK)] ? $::env(CLOCK) : "clk"}]
 set tile_cell smx_tile
 
@@ -33,12 +40,14 @@ proc must {what script} {
   }
 }
 
-foreach name {CORNER LIBERTY TOP_NETLIST TOP_SPEF SDC FIGURES} {
+set from_database [expr {[info exists ::env(DATABASE)] && [string trim $::env(DATABASE)] ne ""}]
+set design_input [expr {$from_database ? "DATABASE" : "TOP_NETLIST"}]
+foreach name [list CORNER LIBERTY $design_input TOP_SPEF SDC FIGURES] {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     stop "$name is not set"
   }
 }
-foreach name {LIBERTY TOP_NETLIST TOP_SPEF SDC} {
+foreach name [list LIBERTY $design_input TOP_SPEF SDC] {
   foreach file $::env($name) {
     if {![file readable $file]} {
       stop "$name: cannot read $file"
@@ -47,15 +56,22 @@ foreach name {LIBERTY TOP_NETLIST TOP_SPEF SDC} {
 }
 
 # DESIGN
+if {$from_database} {
+  must "reading $::env(DATABASE)" {
+    read_db $::env(DATABASE)
+  }
+}
 must "reading the libraries" {
   foreach lib $::env(LIBERTY) { read_liberty $lib }
 }
-must "reading $::env(TOP_NETLIST)" {
-  read_verilog $::env(TOP_NETLIST)
-}
-must "linking palmas_smx" {
-  if {![link_design palmas_smx]} {
-    error "the link failed"
+if {!$from_database} {
+  must "reading $::env(TOP_NETLIST)" {
+    read_verilog $::env(TOP_NETLIST)
+  }
+  must "linking palmas_smx" {
+    if {![link_design palmas_smx]} {
+      error "the link failed"
+    }
   }
 }
 if {[llength [get_cells -filter "ref_name == $tile_cell" *]] == 0} {
@@ -84,6 +100,7 @@ if {[info exists ::env(FAULT)] && $::env(FAULT) eq "late_root"} {
 
 # REFERENCE PIN
 # The SDC names it in its port delays; write_sdc gives it back.
+file mkdir [file dirname $::env(FIGURES)]
 set written [file join [file dirname $::env(FIGURES)] "clock_arrival_$::env(CORNER).sdc"]
 must "writing the constraints" {
   write_sdc $written
@@ -156,42 +173,92 @@ if {[dict size $ports] == 0} {
   stop "no port register found on $clock_name"
 }
 
-set sum 0.0
-dict for {name pin} $registers {
-  set sum [expr {$sum + [arrival $pin]}]
+# FIGURES
+proc figures {path} {
+  global registers ports reference clock_name
+  set sum 0.0
+  dict for {name pin} $registers {
+    set sum [expr {$sum + [arrival $pin]}]
+  }
+  set mean [expr {$sum / [dict size $registers]}]
+  set port_sum 0.0
+  foreach name [dict keys $ports] {
+    set port_sum [expr {$port_sum + [arrival [dict get $registers $name]]}]
+  }
+  set port_mean [expr {$port_sum / [dict size $ports]}]
+  set farthest 0.0
+  set farthest_name ""
+  foreach name [dict keys $ports] {
+    set distance [expr {abs([arrival [dict get $registers $name]] - $mean)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_name $name
+    }
+  }
+  set reference_pin [get_pins -quiet $reference]
+  if {[llength $reference_pin] != 1} {
+    stop "the reference pin $reference is not in the netlist"
+  }
+  set reference_arrival [arrival $reference_pin]
+
+  file mkdir [file dirname $path]
+  set out [open $path w]
+  puts $out "corner $::env(CORNER)"
+  puts $out "clock $clock_name"
+  puts $out "registers [dict size $registers]"
+  puts $out [format "mean_arrival_ps %.2f" $mean]
+  puts $out "port_registers [dict size $ports]"
+  puts $out [format "port_arrival_ps %.2f" $port_mean]
+  puts $out [format "port_farthest_ps %.2f" $farthest]
+  puts $out "port_farthest $farthest_name"
+  puts $out "reference_pin $reference"
+  puts $out [format "reference_arrival_ps %.2f" $reference_arrival]
+  close $out
+  return [format "%s, %s: %d port registers at %.1f ps mean, reference %s at %.1f ps, %d registers at %.1f ps" \
+    $::env(CORNER) $clock_name [dict size $ports] $port_mean $reference $reference_arrival [dict size $registers] $mean]
 }
-set mean [expr {$sum / [dict size $registers]}]
-set port_sum 0.0
-foreach name [dict keys $ports] {
-  set port_sum [expr {$port_sum + [arrival [dict get $registers $name]]}]
-}
-set port_mean [expr {$port_sum / [dict size $ports]}]
-set farthest 0.0
-set farthest_name ""
-foreach name [dict keys $ports] {
-  set distance [expr {abs([arrival [dict get $registers $name]] - $mean)}]
-  if {$distance > $farthest} {
-    set farthest $distance
-    set farthest_name $name
+
+set summary [figures $::env(FIGURES)]
+
+# TRIALS
+# The reference pin stays the one that the SDC picked on the layout as it
+# stands: a master at the tree's root moves every register alike.
+if {[info exists ::env(TRIAL_CELL)] && $::env(TRIAL_CELL) ne ""} {
+  foreach name {TRIAL_FLAVORS TRIAL_DIR} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+      stop "$name is not set"
+    }
+  }
+  set trial [get_cells -quiet $::env(TRIAL_CELL)]
+  if {[llength $trial] != 1} {
+    stop "$::env(TRIAL_CELL) names [llength $trial] instances, not one"
+  }
+  set own_master [get_property $trial ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $own_master -> stem]} {
+    stop "$own_master is no cell of the kit in a flavour"
+  }
+  set masters [lmap flavor $::env(TRIAL_FLAVORS) { string cat $stem $flavor }]
+  file mkdir $::env(TRIAL_DIR)
+  set out [open [file join $::env(TRIAL_DIR) masters.txt] w]
+  puts $out [join $masters \n]
+  close $out
+  # A kept buffer (the root delay) is dont_touch; the trials lift that in
+  # memory and put it back.
+  set kept [[sta::sta_to_db_inst $trial] isDoNotTouch]
+  if {$kept} {
+    unset_dont_touch $trial
+  }
+  foreach master $masters {
+    must "giving $::env(TRIAL_CELL) the master $master" {
+      replace_cell $trial $master
+    }
+    puts "Trial $::env(TRIAL_CELL) as $master: [figures [file join $::env(TRIAL_DIR) $master $::env(CORNER).txt]]"
+  }
+  must "giving $::env(TRIAL_CELL) its master $own_master again" {
+    replace_cell $trial $own_master
+  }
+  if {$kept} {
+    set_dont_touch $trial
   }
 }
-set reference_pin [get_pins -quiet $reference]
-if {[llength $reference_pin] != 1} {
-  stop "the reference pin $reference is not in the netlist"
-}
-set reference_arrival [arrival $reference_pin]
-
-set out [open $::env(FIGURES) w]
-puts $out "corner $::env(CORNER)"
-puts $out "clock $clock_name"
-puts $out "registers [dict size $registers]"
-puts $out [format "mean_arrival_ps %.2f" $mean]
-puts $out "port_registers [dict size $ports]"
-puts $out [format "port_arrival_ps %.2f" $port_mean]
-puts $out [format "port_farthest_ps %.2f" $farthest]
-puts $out "port_farthest $farthest_name"
-puts $out "reference_pin $reference"
-puts $out [format "reference_arrival_ps %.2f" $reference_arrival]
-close $out
-puts [format "Clock arrival: PASS (%s, %s: %d port registers at %.1f ps mean, reference %s at %.1f ps, %d registers at %.1f ps)" \
-  $::env(CORNER) $clock_name [dict size $ports] $port_mean $reference $reference_arrival [dict size $registers] $mean]
+puts "Clock arrival: PASS ($summary)"

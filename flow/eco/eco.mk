@@ -63,6 +63,14 @@ eco_swap_run = mkdir -p $(7) && env ECO_DB=$(1) ECO_SPEF=$(2) ECO_MODES="func sh
   || { grep -E '^(FAIL|Error|\[ERROR)' $(7)/vt_swap.log; exit 1; }; \
   sed -n '/^guard/,/^refused/p' $(7)/vt_swap.rpt
 
+# A STEP AFTER THE TOP'S SWAP
+# ECO_TOP_TRIM names a make target that edits the top's swapped database
+# (the variant's 6_1_fill.odb) in place before its final report, with the
+# swap's own extraction (ECO_TRIM_SPEF); ECO_TOP_TRIM_INPUTS are its
+# scripts. The low-power build sets it (power-root-trim, flow/grade_power.mk).
+ECO_TOP_TRIM ?=
+ECO_TOP_TRIM_INPUTS ?=
+
 # SETUP REPAIR AFTER THE SWAP
 # ECO_TOP_REPAIR (target and hold guard in ps) runs flow/eco/vt_repair.tcl
 # on the top's swapped database, which it writes back in place; the swap's
@@ -123,7 +131,7 @@ eco-tile-views: eco-tile
 # The top's swap times the spine with the swapped tile's views.
 $(TOP_STAMPS)/eco.sum: FORCE
 	$(call top_stamp,eco,$(ECO_SCRIPT) $(TOP_SDC) $(TOP_SDC_SHIFT) $(TOP_STAMPS)/finish.sum $(if $(ECO_TOP_REPAIR),flow/eco/vt_repair.tcl flow/grade_1250.mk) \
-	  $(call eco_from_stamp,$(ECO_TOP_FROM),$(TOP_RESULTS)),$(filter-out 0,$(ECO_TOP_SDC_ON_WIRES)) $(filter-out 0,$(ECO_TOP_KEEP_PORT_CHAINS)))
+	  $(call eco_from_stamp,$(ECO_TOP_FROM),$(TOP_RESULTS)) $(ECO_TOP_TRIM_INPUTS),$(filter-out 0,$(ECO_TOP_SDC_ON_WIRES)) $(filter-out 0,$(ECO_TOP_KEEP_PORT_CHAINS)) $(ECO_TOP_TRIM))
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(ECO_TOP_FROM)/6_final.gds $(TOP_STAMPS)/eco.sum \
   $(foreach corner,$(TILE_CORNERS),$(TILE_ECO_VIEWS)/smx_tile_$(corner).lib)
@@ -138,6 +146,8 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(ECO_TOP_FROM)/6_final.gds $(TOP_STAMPS)/eco.s
 	$(if $(ECO_TOP_REPAIR),$(call eco_repair,$(TOP_ECO_RESULTS),$(ECO_TOP_FROM)/6_final.spef,$(TOP_SDC),$(TOP_SDC_SHIFT),\
 	  $(TOP_LAYOUT_LIBS_SS) $(TILE_ECO_VIEWS)/smx_tile_ss.lib,$(call top_corner_libs,FF,$(LAYOUT_VTS)) $(TILE_ECO_VIEWS)/smx_tile_ff.lib,\
 	  $(ECO_TOP_REPAIR)))
+	$(if $(ECO_TOP_TRIM),$(MAKE) --no-print-directory $(ECO_TOP_TRIM) ECO_TRIM_DB=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	  ECO_TRIM_SPEF=$(ECO_TOP_FROM)/6_final.spef)
 	cp $(ECO_TOP_FROM)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TILE_ECO_VIEWS)/smx_tile.gds $(TOP_FLOW_DIR)/gds_dedupe.py \
