@@ -9,7 +9,7 @@ HANDOFF_DIR ?= $(CURDIR)/build/handoff
 # The release whose views are written: release 1.1's, the leakage ECO's
 # results, by default; release 1.0's, the routed ones, with the settings of
 # RELEASE_1_0_HANDOFF (flow/eco/eco.mk).
-HANDOFF_RELEASE ?= 1.5
+HANDOFF_RELEASE ?= 1.6
 HANDOFF_GRADE ?= 1100
 HANDOFF_BUILD ?= release
 HANDOFF_VARIANT ?= $(ECO_VARIANT)
