@@ -95,7 +95,7 @@ grade-1250-eco:
 # checks on the recovered layouts with their fault runs, and the views of
 # release 1.2 in build/handoff-1250.
 GRADE_1250_OWN_CHECKS = flat-timing-ss flat-timing-ff power-ratio vt-share
-GRADE_1250_HANDOFF = HANDOFF_RELEASE=1.5 HANDOFF_GRADE=1250 HANDOFF_DIR=$(CURDIR)/build/handoff-1250 \
+GRADE_1250_HANDOFF = HANDOFF_RELEASE=1.6 HANDOFF_GRADE=1250 HANDOFF_DIR=$(CURDIR)/build/handoff-1250 \
   HANDOFF_POWER_LOG=$(GRADE_1250_BUILD)/own-checks-leakage/power_ratio.log \
   HANDOFF_NETLIST_SUMS=$(GRADE_1250_BUILD)/own-checks-leakage/netlists.sum
 

@@ -323,7 +323,7 @@ power-breakdown-fault: power-breakdown
 # THE BUILD'S HAND-OFF (release 1.5)
 # The views of both levels from the recovered layouts, in build/handoff-power,
 # with a manifest that names the build and the release.
-POWER_HANDOFF = HANDOFF_RELEASE=1.5 HANDOFF_BUILD=power HANDOFF_DIR=$(CURDIR)/build/handoff-power \
+POWER_HANDOFF = HANDOFF_RELEASE=1.6 HANDOFF_BUILD=power HANDOFF_DIR=$(CURDIR)/build/handoff-power \
   HANDOFF_POWER_LOG=$(POWER_BUILD_DIR)/own-checks-leakage/power_ratio.log \
   HANDOFF_NETLIST_SUMS=$(POWER_BUILD_DIR)/own-checks-leakage/netlists.sum
 .PHONY: power-handoff

@@ -114,8 +114,9 @@ def main():
             "the 1100 grade's netlist, placement and clock tree, with the buffers behind the spine's clock",
             "gates taken out, one buffer at the tree's root that keeps the registers' arrival, repeaters",
             "by rule on the long nets into and out of the tiles, and a sizing ECO after routing. Both",
-            "went through the leakage recovery (flow/eco/vt_swap.tcl); the views are written from the",
-            "swapped databases.",
+            "went through the leakage recovery (flow/eco/vt_swap.tcl), after which the top's root buffer",
+            "took the flavour that keeps the registers' arrival within 10 ps of the 1100 grade's (make",
+            "power-root-trim); the views are written from those databases.",
         ]
     elif args.grade == "1250":
         lines += [
@@ -123,6 +124,8 @@ def main():
             "and floorplan, built from the RTL with the define SMX_GRADE_1250. Its routed layout",
             "went through the grade's leakage recovery (SLVT to LVT, then LVT to RVT, where timing",
             "allowed; flow/eco/vt_swap.tcl), and the views are written from the swapped databases.",
+            "The top's recovery reads its constraints on the extracted wires and leaves the chains",
+            "behind the output ports as routed.",
         ]
     elif args.variant == "leakage":
         lines += [
