@@ -33,7 +33,7 @@ palmas_smx_1250,hold_slack_ns,0.00827
 palmas_smx_1250,max_delays_ns,10.8
 palmas_smx_1250,period_ns,0.8
 palmas_smx_1250,power_mw,140.667
-palmas_smx_1250,setup_slack_ns,0.009047
+palmas_smx_1250,setup_slack_ns,0.004428
 palmas_smx_1250,synth_cells,15439
 palmas_smx_1250,timed_endpoints,33776
 palmas_smx_1250,wire_length_um,540493
@@ -71,8 +71,8 @@ palmas_smx_power,hold_slack_ns,0.008812
 palmas_smx_power,max_delays_ns,10.909
 palmas_smx_power,period_ns,0.909
 palmas_smx_power,power_mw,98.8713
-palmas_smx_power,setup_slack_ns,0.012152
-palmas_smx_power,spine_power_mw,12.328
+palmas_smx_power,setup_slack_ns,0.013268
+palmas_smx_power,spine_power_mw,12.3285
 palmas_smx_power,synth_cells,15419
 palmas_smx_power,timed_endpoints,33776
 palmas_smx_power,wire_length_um,529561
