@@ -638,22 +638,6 @@ power-correlation`` on the same layouts.
      - 570.0 and 567.1 ps at SS, 322.0 and 321.4 ps at FF
      - +7.8 and +6.6 ps at SS, +5.2 and +4.3 ps at FF
      - +1.0 and +0.2 ps at SS, +0.3 and -0.6 ps at FF
-
-Release 1.5's layouts
-~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.5 mended the top's RTL, so the build's top was laid out again on
-the 1100 grade's new placement and tree (``runs/release_1_5.rst``). Three
-settings changed with it: stacks at the spine's ends added before the
-global route (the drop read 3.12% without them), 19% of slew and
-capacitance kept in hand by the routed repair, and the clock gates keeping
-their buffer from 60 ps of placed edge (was 70; 317 gates keep one). At the
-release bars the tile is unchanged (5.409 mW, SIGNOFF PASS), the block
-draws 98.87 mW and full load is 165.33 mW (idle 4.22%), the spine's own
-cells 12.33 mW (missed, 12.10 needed) with 0.00500 mW of leakage, and
-setup and hold at the top are +12.2 and +8.8 ps. The port registers'
-mean arrival is +9.4 ps at SS and +8.3 ps at FF from the 1100 grade's,
-and the reference pin's +10.2 and +9.5 ps, over the 10 ps allowed at SS.
    * - Port registers' spread at SS (sign-off)
      - 45.45 ps
      - 29.9 ps
@@ -706,3 +690,19 @@ for this build.
 Flat setup inside the tiles ends at +1.2 ps, against release 1.4's +3.5
 ps: the tile's recovery keeps its own 13 ps band, which the flat run
 reads up to 12 ps lower on the tile of this netlist.
+
+Release 1.5's layouts
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 mended the top's RTL, so the build's top was laid out again on
+the 1100 grade's new placement and tree (``runs/release_1_5.rst``). Three
+settings changed with it: stacks at the spine's ends added before the
+global route (the drop read 3.12% without them), 19% of slew and
+capacitance kept in hand by the routed repair, and the clock gates keeping
+their buffer from 60 ps of placed edge (was 70; 317 gates keep one). At the
+release bars the tile is unchanged (5.409 mW, SIGNOFF PASS), the block
+draws 98.87 mW and full load is 165.33 mW (idle 4.22%), the spine's own
+cells 12.33 mW (missed, 12.10 needed) with 0.00500 mW of leakage, and
+setup and hold at the top are +12.2 and +8.8 ps. The port registers'
+mean arrival is +9.4 ps at SS and +8.3 ps at FF from the 1100 grade's,
+and the reference pin's +10.2 and +9.5 ps, over the 10 ps allowed at SS.
