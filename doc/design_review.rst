@@ -175,13 +175,17 @@ described in the verification note.
      - The low-power build keeps release 1.1's placement and tree at the
        top; where it takes the buffers from behind the spine's clock
        gates, one buffer at the clock port gives their delay back
-       (``flow/palmas_smx_power/pre_grt.tcl``). The mean arrival at the
-       port registers and at the reference pin stays within 10 ps of
-       release 1.1's at SS and FF.
+       (``flow/palmas_smx_power/pre_grt.tcl``), chosen on placed wires;
+       after the top's recovery that buffer takes the flavour whose
+       arrival on the extracted wires comes nearest (``make
+       power-root-trim``, release 1.6). The mean arrival at the port
+       registers and at the reference pin stays within 10 ps of release
+       1.1's at SS and FF.
      - ``make power-clock-arrival`` (``scripts/clock_arrival.tcl`` at SS
        and FF on both releases' routed tops, one corner a session, and
        ``scripts/clock_arrival_compare.py``), with its fault run that adds
-       30 ps at the clock's source and fails; the build's hand-off Liberty
+       30 ps at the clock's source and fails; the root trim's own fault
+       run (``make power-root-trim-fault``); the build's hand-off Liberty
        views against release 1.1's at the clock pin
        (``runs/power_recovery.rst``).
    * - R16

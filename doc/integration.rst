@@ -8,12 +8,14 @@ are routed to GDS. The top has a clock tree of its own that is balanced
 against the tiles' trees, so the chip sees an insertion delay at ``clk`` and
 ``pclk`` and must allow for it.
 
-Release 1.5 (``runs/release_1_5.rst``) holds three builds, each a drop-in
+Release 1.6 (``runs/release_1_6.rst``) holds three builds, each a drop-in
 for the others with the same pins, pin order, outline and floorplan: the
 1100 grade (``clk`` at 909 ps), the 1250 grade (800 ps) and the 1100
 grade's low-power build. Every build's top carries the reset mends of
 release 1.5 (section Release 1.5 below); the tiles are those of releases
-1.1, 1.2 and of the low-power build's second round.
+1.1, 1.2 and of the low-power build's second round. Release 1.6 changes
+the 1250 grade's and the low-power build's tops after their routing
+(section Release 1.6).
 
 Release 1.1
 -----------
@@ -169,9 +171,32 @@ releases the low-power build's second round. For the chip:
   power with ``SMX_POWER`` (digest in ``release/1.5``). Its outputs are
   those of the RTL without the define, bit for bit and cycle for cycle.
 
-.. figure-source: build/signoff/NAME/report.json of the release 1.5 runs (runs/release_1_5.rst); port registers' arrival by make power-clock-arrival
+The tops' figures are release 1.6's, in the section below; release 1.5's
+own are in ``runs/release_1_5.rst``.
 
-.. list-table:: The tops of release 1.5 (sign-off at the release bars)
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's RTL, netlists, tiles and the 1100 grade's
+layouts. Two tops change after their routing, with no wire and no cell
+position changed. For the chip:
+
+* Pins, pin order, outline, floorplan and the 1100 grade's views stay
+  release 1.5's.
+* The 1250 grade's top: its leakage recovery now reads its constraints on
+  the extracted wires and leaves the cell that drives each output port,
+  with the buffers behind it, as routed, so more of the spine stays LVT
+  and SLVT (SLVT share 3.69% of the top's cells, 1.87% before). New views
+  of the top (GDS, Liberty, netlist, SPEF); its tile's are unchanged.
+* The low-power build's top: the buffer at the root of its clock tree is
+  now its LVT flavour, which brings the registers' mean clock arrival back
+  within 10 ps of the 1100 grade's. Every register of the top and of the
+  tiles sees the edge 7.5 ps earlier at SS and 2.7 ps earlier at FF than
+  in release 1.5. New views of the top; its tile's are unchanged.
+
+.. figure-source: build/signoff/NAME/report.json of the release 1.6 runs (runs/release_1_6.rst); port registers' arrival by make power-clock-arrival and the view arcs by make power-view-clock in the same run
+
+.. list-table:: The tops of release 1.6 (sign-off at the release bars)
    :header-rows: 1
 
    * - Figure
@@ -180,13 +205,13 @@ releases the low-power build's second round. For the chip:
      - Low-power build
    * - Setup at SS and hold at FF
      - +26.4 and +6.6 ps
-     - +9.0 and +8.3 ps
-     - +12.2 and +8.8 ps
+     - +4.4 and +8.3 ps
+     - +13.3 and +8.8 ps
    * - Mean ``clk`` arrival at the top's registers, SS and FF
      - 580.8 and 322.8 ps
      - 604.9 and 343.6 ps
-     - port registers +9.4 ps at SS and +8.3 ps at FF against the 1100
-       grade's, the reference pin +10.2 and +9.5 ps
+     - port registers +1.8 ps at SS and +5.6 ps at FF against the 1100
+       grade's, the reference pin +2.7 and +6.8 ps
    * - Spread of the port registers' arrival from the mean
      - 16.6 ps
      - 30.9 ps
@@ -194,20 +219,20 @@ releases the low-power build's second round. For the chip:
    * - Static drop at the bump sites
      - 2.40%
      - 1.40%
-     - 1.03%
+     - 1.04%
    * - Block power at TT under the workload
      - 119.78 mW
-     - 140.67 mW
+     - 140.65 mW
      - 98.87 mW
 
-The chip's tree should be balanced to the views of the build it uses; the
-low-power build's edge comes up to 10.2 ps later than the 1100 grade's at
-SS, 0.2 ps more than its target allows.
+The chip's tree should be balanced to the views of the build it uses.
 The low-power build's Liberty view of the top against the 1100 grade's, at
 the fastest input slew (``make power-view-clock``): the ``clk`` clock-tree
-arcs move by -6.8 ps (earliest) and +31.3 ps (latest) at SS and by -5.6
-and +12.1 ps at FF, and the earliest ``pclk`` arc by -25.6 ps at SS and
--14.1 ps at FF, against the 5 ns APB budgets.
+arcs move by -14.1 ps (earliest) and +23.6 ps (latest) at SS and by -8.3
+and +9.3 ps at FF, and the earliest ``pclk`` arc by -25.6 ps at SS and
+-14.1 ps at FF, against the 5 ns APB budgets. The mean arrival, to which
+the block's budgets count, is the figure to balance to (+2.7 ps at the
+reference pin at SS).
 
 Run
 ---
@@ -216,10 +241,10 @@ Every figure below is the 1100 grade's and comes from the release 1.1
 run, ``make signoff`` on a clean checkout of commit ``d16714c``
 (``runs/release_1_1.rst`` and ``runs/signoff.rst``), unless it names
 another; the release 1.2 run gave the same figures for that grade. The
-tile's figures hold for release 1.5, whose tile is the same. The top's
+tile's figures hold for release 1.6, whose tile is the same. The top's
 layout figures (insertion delay, budgets at the reference pin, static drop)
-are release 1.1's layout's; release 1.5's are in the section Release 1.5
-and in ``runs/release_1_5.rst``. Figures of the layout
+are release 1.1's layout's; release 1.6's are in the section Release 1.6
+and in ``runs/release_1_6.rst``. Figures of the layout
 itself (pins, supplies, die) are those of release 1.0's layout, which the
 ECO did not change. Each table of figures carries a comment that names the
 report it was read from.
@@ -228,7 +253,7 @@ Handover
 --------
 
 ``make handoff``, the last step of ``make signoff``, writes the 1100
-grade's views of both levels (release 1.5) into ``build/handoff`` and reads each one back
+grade's views of both levels (release 1.6) into ``build/handoff`` and reads each one back
 (``make handoff-1.0`` writes release 1.0's into ``build/handoff-1.0``). Its
 ``MANIFEST.txt`` names every file with its checksum, the target and commit
 that built it and what it was read back by.

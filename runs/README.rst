@@ -473,7 +473,7 @@ The full sign-off is recorded in `signoff`_, release 1.0 in
 `release_1_0`_, release 1.1 in `release_1_1`_, release 1.2 in
 `release_1_2`_, release 1.3 in `release_1_3 <release_1_3.rst>`_, release 1.4
 in `release_1_4 <release_1_4.rst>`_, release 1.5 in `release_1_5
-<release_1_5.rst>`_, the tile's
+<release_1_5.rst>`_, release 1.6 in `release_1_6 <release_1_6.rst>`_, the tile's
 own testbench in `tile_bench <tile_bench.rst>`_, release 1.1's leakage ECO in
 `leakage_recovery`_, the RTL freeze in `rtl_freeze <rtl_freeze.rst>`_, the checks
 of our own in `own_checks <own_checks.rst>`_, and the tile's mutant score
@@ -485,6 +485,33 @@ Release history
 The README gives the builds as they stand; below is how they came, as the
 README gave each release at its time (tables as written there). Each
 release's own record is named in it and stays as written.
+
+Release 1.6
+-----------
+
+**Release 1.6 is commit ``38449eb``.** It keeps release 1.5's RTL,
+netlists, tiles and 1100 grade layouts and mends the two targets that
+release 1.5's tops had missed, both after the routing: the 1250 grade's
+flat setup inside the spine (its top's leakage recovery reads its
+constraints on the extracted wires and leaves the output port chains as
+routed) and the low-power build's clock arrival at the reference pin (a
+root trim after its top's recovery). One clean ``make signoff`` of that
+commit judged every configuration at the release bars (`runs/release_1_6.rst
+<release_1_6.rst>`__).
+
+::
+
+    | Build | Level | Configuration | Release bars |
+    |---|---|---|---|
+    | 1100 | tile | ``signoff/smx_tile_leakage.toml`` | **SIGNOFF PASS**, 30 checks |
+    | 1100 | top | ``signoff/palmas_smx_leakage.toml`` | **SIGNOFF PASS**, 32 checks |
+    | 1250 | tile | ``signoff/smx_tile_1250.toml`` | **SIGNOFF PASS**, 29 checks |
+    | 1250 | top | ``signoff/palmas_smx_1250.toml`` | **SIGNOFF PASS**, 31 checks |
+    | 1100 low-power | tile | ``signoff/smx_tile_power.toml`` | **SIGNOFF PASS**, 29 checks |
+    | 1100 low-power | top | ``signoff/palmas_smx_power.toml`` | **SIGNOFF FAIL**: goals (spine 12.33 mW, 12.10 needed) |
+
+- The low-power build's spine misses its target (12.33 mW against 12.10),
+  which stays open in ``signoff/pending``; every other target is met.
 
 Release 1.5
 -----------

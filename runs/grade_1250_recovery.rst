@@ -134,3 +134,19 @@ the report in place they passed (drop 1.23%, block power 140.57 mW,
 
 Each fault run of these checks failed as it must, and the reset simulation
 of the grade's RTL passed with its fault run.
+
+Release 1.6: the top's recovery on the extracted wires
+------------------------------------------------------
+
+Release 1.5's top, laid out again on the mended netlist, read -12.2 ps of
+flat setup at SS inside the spine (``u_west.skid_data[1740]`` to
+``scan_out[2]``). This recovery had read the top's SDCs before the
+extracted wires, so its port budgets counted from another reference
+register than the flat check's, and it took that path's buffers to RVT on
+17.5 ps of slack that the wires did not hold (-19.1 ps on them). From
+release 1.6 the top's swap and its setup repair read the SDCs again on the
+wires (``ECO_TOP_SDC_ON_WIRES``) and the chain behind each output port
+keeps its cells (``ECO_TOP_KEEP_PORT_CHAINS``), as the low-power build's
+sizing does; the tile's recovery is unchanged. Flat setup at SS then reads
++4.0, +8.6, +10.0 and +11.6 ps, and the top's SLVT share is 3.69%
+(``runs/release_1_6.rst``).

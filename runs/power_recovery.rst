@@ -706,3 +706,16 @@ cells 12.33 mW (missed, 12.10 needed) with 0.00500 mW of leakage, and
 setup and hold at the top are +12.2 and +8.8 ps. The port registers'
 mean arrival is +9.4 ps at SS and +8.3 ps at FF from the 1100 grade's,
 and the reference pin's +10.2 and +9.5 ps, over the 10 ps allowed at SS.
+
+Release 1.6's layouts
+~~~~~~~~~~~~~~~~~~~~~
+
+The root delay is chosen on placed wires before the global route, and on
+release 1.5's routed and recovered top it read 8.4 ps later than that
+estimate against the 1100 grade's layout. From release 1.6 a root trim
+after the top's recovery (``make power-root-trim``) tries the root delay's
+cell in the build's flavours on the extracted wires and keeps the one
+nearest the 1100 grade's arrival: BUFx12f in LVT for RVT. The port
+registers' mean arrival is then +1.8 ps at SS and +5.6 ps at FF from the
+1100 grade's, the reference pin's +2.7 and +6.8 ps. The spine's own cells
+still draw 12.33 mW (``runs/release_1_6.rst``).
