@@ -293,7 +293,9 @@ CI
 ``.ci/run`` passed on a clean clone of ``38449eb`` with an empty home
 folder and no other environment than ``PATH``, ``FLOW_HOME`` and
 ``PDK_ROOT``, in 18 min 35 s (1,115 s), beside the first hour of the
-release run.
+release run, and in the same way on a clean clone of ``c0358b3`` (the
+release commit with this record and the documents) in 18 min 52 s
+(1,132 s).
 
 What fails or was not done
 --------------------------
